@@ -1,0 +1,295 @@
+Maputo-CSCH plan
+================
+
+Maputo-CSCH is the receiver-driven pull-credit scheduler of one 800G port,
+built for ASAP7 at 830.08 MHz (SS, 0.63 V, 100 C). Remote senders ask for
+credit, and the block grants it, one 128-byte credit unit per grant and up to
+one grant per core cycle, which is 850 Gb/s. The NIC has one block per port.
+This is the specification of the block: the interface is in the interface
+note, and this plan gives the units, the pipeline, the memories, the clocks
+and the floorplan, with the sizes and margins derived.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - Unit
+     - Contents
+     - Place
+   * - ``csch_intake``
+     - Port register, 64x64 request FIFO, message decode, the request bus to
+       the banks, indirect sender commands from the registers.
+     - west
+   * - ``csch_bank`` (x8)
+     - One 256x128 sender-state bank, its 4-entry conflict queue, the bank
+       port arbiter (``csch_bank_arbiter``), the read-modify-write pipeline
+       with forwarding and a 2-entry write buffer.
+     - channel beside its macro
+   * - ``csch_sched``
+     - 64x64 masked bitmap, group-active vector, one-hot group-class table,
+       one group arbiter per class, weighted class choice, in-row pick with
+       per-row pointers, in-flight mask, bank reservation, bitmap write queue.
+     - north centre
+   * - ``csch_pacer``
+     - Class and port token buckets, 128x64 output queue, grant port.
+     - east
+   * - ``csch_overcommit``
+     - Depth filter, allowed credit, block credit in flight.
+     - south
+   * - ``csch_csr``
+     - ``clk_csr`` front end, handshake crossing, registers and statistics in
+       the core domain.
+     - north-west
+
+Every memory, clock gate and synchroniser sits behind a wrapper:
+``csch_sram_256x128``, ``csch_regfile_64x64``, ``csch_regfile_128x64``,
+``csch_clock_gate``, ``csch_sync`` and ``csch_reset_sync``.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 10 30 25
+
+   * - Use
+     - Count
+     - Macro
+     - Size (um)
+   * - Request FIFO, 64x64
+     - 1
+     - ``fakeregfile_64x64``
+     - 8.36 x 28.0
+   * - Sender state, 256x128
+     - 8
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+   * - Eligibility bitmap, 64x64, masked
+     - 1
+     - ``fakeregfile_64x64``
+     - 8.36 x 28.0
+   * - Output queue, 128x64
+     - 1
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+
+The eleven macros take 11,985 um2. Their Liberty is typical only, so they carry
+the 10% derate and every figure that rests on them is an estimate. The
+register files have separate read and write ports and a bit write mask. Read
+data appears in the cycle after the read, and a read of the row being written
+at the same edge returns the old row. The shipped register-file models have
+the wrong ports, so we keep our own models of all three macros in tb/macros.
+
+Sender state and IDs
+--------------------
+
+A sender ID has 12 bits. The bank is ``id[2:0]``, the half-word ``id[3]`` and
+the bank word ``id[11:4]``, so consecutive IDs fall in different banks. The
+bitmap row (the group) is ``id[11:6]`` and the column ``id[5:0]``. The state
+layout is in the interface note. The ``listed`` bit is the bank's record of
+what it last told the bitmap, so an eligibility update is sent exactly when the
+new eligibility differs from ``listed``. That keeps bitmap traffic to real
+changes and also picks up a changed ``DEFAULT_CAP`` at the sender's next
+message.
+
+The invariant is that a sender's bitmap bit is set exactly when it is eligible,
+apart from senders in the pipeline and updates still in the bitmap write queue.
+A stale set bit costs one pick that is not made. A stale clear bit would strand
+a sender, and the design never leaves one: the grant path only clears, and
+request-path updates to one sender are written in order.
+
+Grant pipeline
+--------------
+
+A pick starts in G0 at cycle t.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - G0
+     - Class choice and the per-class group arbiters in parallel give (c, g).
+       The group pointer of c, the class counter D[c] and the class and port
+       tokens are charged. Bitmap read of row g. The summary is not changed by
+       a pick, so a group can be picked in consecutive cycles.
+   * - G1
+     - Row g out of the macro, with the bitmap write of the previous edge to
+       row g bypassed in. Masked by the in-flight senders, by the banks of the
+       two previous choices, by full banks and by the reserved bank. Round
+       robin from the row's own pointer gives sender s. active[g] is cleared
+       when the row less the in-flight senders and s is empty. The command
+       (s, c) goes to bank s[2:0]. No candidate gives no grant, and the G0
+       charges are returned.
+   * - G2
+     - Command registered in the bank. The port arbiter issues the read.
+   * - G3
+     - Bank word out, merged with the write buffer, half selected, demand and
+       cap checked, new state computed and written into the write buffer.
+   * - G4
+     - Result held one stage. This slot lets a read that the port arbiter
+       moved by one cycle (the ECO revision) return at the same stage.
+   * - G5
+     - The centre acts on the bank's registered result: a made grant enters
+       the output queue, a grant not made returns its charges, the bitmap bit
+       is cleared if s is no longer eligible, else active[g] is set, and s
+       leaves the in-flight mask.
+   * - G6
+     - s can be picked again.
+
+A lone sender is therefore chosen every 6 cycles, one inside the 7-cycle limit.
+The pick in between finds s in flight and gives no grant. A set of active[g]
+wins over a clear in the same cycle.
+
+Results return at one fixed stage, so at most one result reaches the centre
+in any cycle. A result carries made and eligible-after separately and the
+centre acts on both. A read that the arbiter moves to the next cycle still
+completes in G4, and the ECO revision uses that slot. A grant whose read
+cannot be done at all returns made = 0 and eligible = 1, and the sender is
+picked again.
+
+Bank choice
+~~~~~~~~~~~
+
+G1 masks the banks of the two previous choices, so a bank takes at most one
+grant read in three cycles. That leaves one slot for the write of that grant
+and one for request traffic. A bank also reports full when its write buffer
+could not take the write of a new grant, and it is masked then too.
+
+A row whose only candidates are all masked by bank would lose its turn each
+time the same bank comes round. When G1 finds candidates that the bank mask
+alone removes, it reserves the first of them (in round-robin order), provided
+no reservation is held. While the reservation stands, every other choice
+avoids that bank. It ends when the reserved sender is chosen or a G1 read of
+its row shows it not eligible.
+
+Request path
+------------
+
+The intake registers each message at the port and writes it into the request
+FIFO. The FIFO head moves onto the request bus when its bank has room, and a
+register-port command (cap write or state read) takes the bus when it is
+waiting. Each bank queues up to four operations. An operation takes the bank
+port in a cycle that no grant read and no buffered write uses, goes through
+the same read-modify-write pipeline as grants and sends a bitmap update when
+the sender's eligibility changes.
+
+The bitmap has one write port. Grant-path clears at G5 go first.
+Request-path updates wait in a queue that merges updates to one row, with the
+mask selecting the bits, and sets active[g] when a set is written. When the
+queue is full, banks hold their updates and stop taking request operations.
+One grant per cycle holds while eligibility changes average at most one per
+cycle.
+
+A credit return or sender reset reports the released credit to the overcommit
+unit in the cycle it is computed.
+
+Pacing and overcommit
+---------------------
+
+Each class and the port have a token bucket as the interface note defines.
+The class choice needs to know in G0 whether a class still holds a token after
+this cycle's pick. The pacer keeps, for each bucket, a registered ready flag
+and the two candidate next values, for a pick and for none, so the only logic
+in the loop is a 2:1 multiplexer. The overcommit and output-queue room flags
+work the same way.
+
+The depth is registered at the port and filtered every cycle. The allowed
+credit A is computed from the filtered depth by a sequential divider and
+multiplier, since the depth moves slowly, and is refreshed every 16 cycles.
+
+Unit boundaries
+---------------
+
+The top level (``csch``) fixes the signals between units. Cycle numbers are
+relative to a pick in G0 at cycle t.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Signal
+     - Timing and meaning
+   * - ``pick_valid``, ``pick_class``
+     - From the scheduler in cycle t (late in the cycle). A pick charges one
+       token of the class and of the port, and counts one grant in the
+       pipeline.
+   * - ``drop_valid``, ``drop_class``
+     - Registered, in cycle t+2, when G1 found no candidate. Returns the
+       charges.
+   * - ``cmd_valid[b]``, ``cmd_sender``, ``cmd_class``
+     - From G1 in cycle t+1, registered in the bank at the end of t+1.
+   * - ``bank_full[b]``
+     - Registered in the bank. A command presented in a cycle in which it is
+       low is accepted.
+   * - ``res_*[b]``
+     - Registered in the bank, valid during t+5. At most one bank has
+       ``res_valid`` in a cycle.
+   * - ``done_*``
+     - The scheduler's merge of the bank results, in t+5, to the pacer and
+       the overcommit unit. A made grant enters the output queue, one not
+       made returns its charges, and both leave the pipeline count.
+   * - ``class_ready``, ``port_ready``, ``room_ready``, ``oc_ready``
+     - Registered flags valid for the pick in the current cycle, including
+       every pick, drop and result of earlier cycles.
+   * - ``bus_valid[b]`` and the bus
+     - Registered in the intake. An operation presented while ``bank_room[b]``
+       is high is accepted.
+   * - ``upd_valid[b]``, ``upd_ready[b]``
+     - Bitmap update handshake. The bank holds the update until it transfers.
+   * - ``rel_valid[b]``, ``rel_amount``
+     - One-cycle pulse with the credit released by a return or sender reset.
+   * - ``read_valid[b]``, ``read_state``
+     - One-cycle pulse with the state word of an indirect read.
+   * - ``ind_*``
+     - Indirect command handshake from the registers to the intake.
+   * - ``class_map_*``
+     - One-cycle event when ``GROUP_CLASS[g]`` is written. ``group_class``
+       holds the binary table.
+
+Clocks, resets and test
+-----------------------
+
+``clk_core`` runs at 830.08 MHz, the port's MAC clock (a 106.25 Gb/s lane over a
+128-bit word), so grants line up with MAC slots without a crossing.
+``clk_csr`` runs at 200 MHz and serves only the register front end.
+
+An access crosses as a request level and an acknowledge level, each through a
+two-stage synchroniser, with the address, write data and read data held
+stable while the handshake is open. The core performs an access when it sees
+the request level high and its own acknowledge low. If the request level falls
+before the core has acknowledged, the core cancels the access. The
+acknowledge level and the read-data holding register are kept out of the core
+reset: during a core reset the acknowledge only falls once the request has
+fallen, so an access acknowledged before the reset completes with its data.
+
+Registers use synchronous resets from each domain's reset synchroniser,
+because the kit's scan flops have no asynchronous reset. In scan mode the
+synchroniser is bypassed, so the reset pin controls the registers directly.
+After a core reset an init sequencer clears the 256 words of every bank and
+the 64 bitmap rows, and the request port and register port wait until it
+ends.
+
+Every register bank that loads under one enable is behind a clock gate
+(``csch_clock_gate``, the kit's ICG) whose test enable is ``scan_en``. There
+are eight scan chains, seven on ``clk_core`` and one on ``clk_csr``, so no
+chain crosses a clock domain.
+
+Budgets
+-------
+
+- G0 loop: the AND of active and class bits, eight 64-bit round-robin
+  arbiters, the class choice, the index multiplexer and the pointer update,
+  in 1,205 ps less 36 ps of uncertainty and the 5% derate.
+- G1: 227 ps register-file read plus its 10% derate, the write bypass, the
+  masks, the row pointer read, a 64-bit round-robin pick and the command to
+  the farthest bank channel.
+- G3: 227 ps macro read plus derate, the write-buffer merge, the half select,
+  24-bit and 16-bit arithmetic and the cap compare, then the write buffer.
+- Grant port: ``grant_*`` leave 660 ps before the next edge is due at the
+  far end, so ``grant_valid`` and ``grant_data`` come from registers beside
+  the east edge and ``grant_ready`` goes only into the skid buffer there.
