@@ -165,7 +165,13 @@ time the same bank comes round. When G1 finds candidates that the bank mask
 alone removes, it reserves the first of them (in round-robin order), provided
 no reservation is held. While the reservation stands, every other choice
 avoids that bank. It ends when the reserved sender is chosen or a G1 read of
-its row shows it not eligible.
+its row shows it not eligible. It also ends when the reserved bank alone
+empties the choice of another row. Without that rule a class whose only
+eligible senders sit in the reserved bank keeps getting its counter back from
+the dropped picks, the counters never reload, and the reserved sender's class
+is never served again. When the reserved sender's row is read, the in-row
+search starts at the reserved sender, so it is chosen at the first read that
+finds its bank free.
 
 Request path
 ------------
