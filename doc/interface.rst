@@ -253,8 +253,13 @@ arithmetic shift. A core reset clears F. From F the block derives
 - A = 2 x ``BDP`` - floor(``BDP`` x k / 256), the allowed credit in flight,
 
 so A runs from 2x the bandwidth-delay product at low depth to 1x at high depth.
-A is recomputed at least every 16 cycles. New picks stop while T plus the picks
-still in the pipeline is at or above A, so T never exceeds A.
+When ``DEPTH_HIGH`` is not above ``DEPTH_LOW``, k is 256 for F >= ``DEPTH_HIGH``
+and 0 otherwise. A is recomputed from a snapshot of F at least every 16 cycles,
+and reads 0 until the first computation after a core reset. New picks stop
+while T plus the picks still in the pipeline is at or above A, so T never
+exceeds A while A holds still. When A falls, grants already in the pipeline
+(at most six) can still complete. Released credit reaches T up to two cycles
+late, which only delays picks.
 
 Register port
 -------------
