@@ -114,9 +114,10 @@ testbench run (``+test=NAME``) or flow run that covers it.
        and a 0 would strand the sender. In the base netlist the loss signal
        is constant and synthesis removes the logic behind it.
      - serious
-     - A read that cannot be done returns made = 0 and eligible = 1. The bank
-       port arbiter is its own module and is kept as a hierarchy in
-       synthesis, so the base netlist keeps the held-read path.
+     - A displaced read is held and done in the next cycle, so every grant
+       read returns a valid eligibility. The bank port arbiter is its own
+       module and is kept as a hierarchy in synthesis, so the base netlist
+       keeps the held-read path that the ECO revision drives.
      - ECO revision bench (not built yet)
    * - S4
      - One shared in-row pointer with all senders eligible: group g always

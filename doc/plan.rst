@@ -147,10 +147,10 @@ wins over a clear in the same cycle.
 
 Results return at one fixed stage, so at most one result reaches the centre
 in any cycle. A result carries made and eligible-after separately and the
-centre acts on both. A read that the arbiter moves to the next cycle still
-completes in G4, and the ECO revision uses that slot. A grant whose read
-cannot be done at all returns made = 0 and eligible = 1, and the sender is
-picked again.
+centre acts on both. A read that the arbiter moves to the next cycle is held
+in the bank, done at top priority in G3 and never moved twice, so its result
+still returns at G5. The ECO revision uses that slot, and every grant read is
+therefore done and returns a valid eligibility.
 
 Bank choice
 ~~~~~~~~~~~
@@ -192,7 +192,7 @@ One grant per cycle holds while eligibility changes average at most one per
 cycle.
 
 A credit return or sender reset reports the released credit to the overcommit
-unit in the cycle it is computed.
+unit in the cycle after it is computed.
 
 Pacing and overcommit
 ---------------------

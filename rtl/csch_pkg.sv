@@ -31,7 +31,7 @@ package csch_pkg;
   localparam logic [2:0] OP_CAP     = 3'd3;
   localparam logic [2:0] OP_READ    = 3'd4;
 
-  // GRANT PAYLOAD from the bank, the low 52 bits of grant_data
+  // GRANT PAYLOAD from the bank, grant_data[63:8]
   localparam int PAYLOAD_W = CLASS_W + SENDER_W + OUT_W + INF_W;  // 56
 
 endpackage
