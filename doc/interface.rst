@@ -147,7 +147,8 @@ The effective cap is ``cap`` if it is not zero, else ``DEFAULT_CAP``. A sender i
 Messages act on the sender state as follows.
 
 - Credit request: outstanding becomes min(outstanding + amount, 2^24 - 1), and
-  class becomes the current class of the sender's group (``GROUP_CLASS``).
+  class becomes the class of the sender's group (``GROUP_CLASS``) at the time
+  the message leaves the request FIFO.
 - Credit return: the returned amount r = min(amount, in flight) is subtracted
   from in flight and from the block's total credit in flight. If amount > in
   flight, ``STAT_CLAMPED`` is incremented.
@@ -420,8 +421,8 @@ Classes c run from 0 to ``NUM_CLASSES`` - 1, and registers of higher classes
 read as 0 and ignore writes. Statistics count in the core domain and a core
 reset clears them.
 
-A write to ``SENDER_CAP`` is acknowledged once the command has entered the
-sender's bank queue, so it can wait behind request traffic. It takes effect in
+A write to ``SENDER_CAP`` is acknowledged once the command has left for the
+sender's bank, so it can wait behind request traffic. It takes effect in
 bank-queue order. It can overtake messages that are still in the request FIFO,
 so the order between a cap write and messages taken from the port shortly
 before it is free. A read of ``SENDER_STATE_LO`` or

@@ -140,6 +140,9 @@ module csch_bank
   logic [1:0]         queue_head;
   logic [1:0]         queue_tail;
   logic [2:0]         queue_count_next;
+  logic               queue_push;
+
+  assign queue_push = bus_valid & room;
 
   for (genvar i = 0; i < 4; i++) begin : g_queue
     logic               entry_clock;
@@ -147,7 +150,7 @@ module csch_bank
 
     csch_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (bus_valid & (queue_tail == 2'(i))),
+      .enable      (queue_push & (queue_tail == 2'(i))),
       .test_enable (scan_en),
       .gclk        (entry_clock)
     );
@@ -161,7 +164,7 @@ module csch_bank
 
   assign {head_op, head_sender, head_amount, head_class} = queue_entry[queue_head];
 
-  assign queue_count_next = queue_count + 3'(bus_valid) - 3'(queue_pop);
+  assign queue_count_next = queue_count + 3'(queue_push) - 3'(queue_pop);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -171,7 +174,7 @@ module csch_bank
       room        <= 1'b0;
     end else begin
       queue_head  <= queue_head + 2'(queue_pop);
-      queue_tail  <= queue_tail + 2'(bus_valid);
+      queue_tail  <= queue_tail + 2'(queue_push);
       queue_count <= queue_count_next;
       room        <= init_done_next & ~queue_count_next[2];
     end
