@@ -1,6 +1,6 @@
 // Pull-credit grant scheduler of one 800G port.
 module csch #(
-  parameter int NUM_CLASSES = 8
+  parameter int NUM_CLASSES = 4
 ) (
   // CORE CLOCK, RESET AND TEST (south)
   input  logic        clk_core,

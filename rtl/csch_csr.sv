@@ -2,7 +2,7 @@
 module csch_csr
   import csch_pkg::*;
 #(
-  parameter int NUM_CLASSES = 8
+  parameter int NUM_CLASSES = 4
 ) (
   // REGISTER PORT (clk_csr)
   input  logic                          clk_csr,

@@ -2,7 +2,7 @@
 module csch_sched
   import csch_pkg::*;
 #(
-  parameter int NUM_CLASSES = 8
+  parameter int NUM_CLASSES = 4
 ) (
   input  logic                           clk,
   input  logic                           rst,
