@@ -61,7 +61,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=lone",
+      "+test=hotspot",
+      "+test=incast",
+      "+test=caplimit",
+      "+test=remap",
+      "+test=core_reset",
+      "+test=returns",
+      "+test=csr_reset",
+      "+test=pacing",
+      "+test=backpressure",
+      "+test=overcommit"
     ]
   },
   "spec": "doc/plan.rst",

@@ -35,3 +35,55 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and chains are stitched after global placement"
+
+# PORTS OUTSIDE THE LOCKED BUDGETS
+[[timing.port]]
+name = "clk_*"
+input_ns = [0.0, 0.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "rst_*"
+input_ns = [0.0, 0.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "req_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "grant_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "rxbuf_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "csr_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0

@@ -1,0 +1,1910 @@
+module csch_tb;
+
+  import csch_model::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // REGISTER ADDRESSES
+  localparam logic [15:0] ADDR_ID             = 16'h0000;
+  localparam logic [15:0] ADDR_STATUS         = 16'h0004;
+  localparam logic [15:0] ADDR_CTRL           = 16'h0008;
+  localparam logic [15:0] ADDR_DEFAULT_CAP    = 16'h000C;
+  localparam logic [15:0] ADDR_BDP            = 16'h0010;
+  localparam logic [15:0] ADDR_DEPTH_LOW      = 16'h0014;
+  localparam logic [15:0] ADDR_DEPTH_HIGH     = 16'h0018;
+  localparam logic [15:0] ADDR_FILTER_SHIFT   = 16'h001C;
+  localparam logic [15:0] ADDR_PORT_RATE      = 16'h0020;
+  localparam logic [15:0] ADDR_PORT_BURST     = 16'h0024;
+  localparam logic [15:0] ADDR_FILTERED_DEPTH = 16'h0028;
+  localparam logic [15:0] ADDR_ALLOWED_CREDIT = 16'h002C;
+  localparam logic [15:0] ADDR_TOTAL_CREDIT   = 16'h0030;
+  localparam logic [15:0] ADDR_STAT_GRANTS    = 16'h0040;
+  localparam logic [15:0] ADDR_STAT_REQUESTS  = 16'h0044;
+  localparam logic [15:0] ADDR_STAT_CLAMPED   = 16'h0048;
+  localparam logic [15:0] ADDR_STAT_BAD_TYPE  = 16'h004C;
+  localparam logic [15:0] ADDR_SENDER_CAP     = 16'h0300;
+  localparam logic [15:0] ADDR_SENDER_SELECT  = 16'h0304;
+  localparam logic [15:0] ADDR_STATE_LO       = 16'h0308;
+  localparam logic [15:0] ADDR_STATE_HI       = 16'h030C;
+
+  // MESSAGE TYPES
+  localparam int MSG_REQUEST = 0;
+  localparam int MSG_RETURN  = 1;
+  localparam int MSG_RESET   = 2;
+  localparam int MSG_BAD     = 3;
+
+  localparam int RING_SIZE   = 4096;
+  localparam int INIT_CYCLES = 260;
+  localparam int CSR_TIMEOUT = 4000;      // clk_csr cycles
+
+  typedef enum int {
+    RETURN_NONE,
+    RETURN_EACH,
+    RETURN_PACKET
+  } return_mode_t;
+
+  typedef enum int {
+    READY_HIGH,
+    READY_LOW,
+    READY_RANDOM,
+    READY_PATTERN
+  } ready_mode_t;
+
+  // DUT PORTS
+  logic        clk_core;
+  logic        rst_core_n;
+  logic        scan_en;
+  logic        scan_mode;
+  logic [7:0]  scan_in;
+  logic [7:0]  scan_out;
+  logic        req_valid;
+  logic [63:0] req_data;
+  logic        req_ready;
+  logic        grant_valid;
+  logic [63:0] grant_data;
+  logic        grant_ready;
+  logic [23:0] rxbuf_depth;
+  logic        clk_csr;
+  logic        rst_csr_n;
+  logic        csr_req;
+  logic        csr_we;
+  logic [15:0] csr_addr;
+  logic [31:0] csr_wdata;
+  logic        csr_ack;
+  logic [31:0] csr_rdata;
+
+  csch dut (
+    .clk_core    (clk_core),
+    .rst_core_n  (rst_core_n),
+    .scan_en     (scan_en),
+    .scan_mode   (scan_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out),
+    .req_valid   (req_valid),
+    .req_data    (req_data),
+    .req_ready   (req_ready),
+    .grant_valid (grant_valid),
+    .grant_data  (grant_data),
+    .grant_ready (grant_ready),
+    .rxbuf_depth (rxbuf_depth),
+    .clk_csr     (clk_csr),
+    .rst_csr_n   (rst_csr_n),
+    .csr_req     (csr_req),
+    .csr_we      (csr_we),
+    .csr_addr    (csr_addr),
+    .csr_wdata   (csr_wdata),
+    .csr_ack     (csr_ack),
+    .csr_rdata   (csr_rdata)
+  );
+
+  // BENCH STATE
+  scheduler_model model;
+  string        test_name;
+  int           errors;
+  int           max_errors;
+  int           num_classes;
+  real          core_period;
+  real          core_high;
+  longint       cycle;
+  longint       cycle_limit;
+  event         core_tick;
+  event         csr_tick;
+
+  // core reset tracking
+  int           reset_edges;
+  int           release_edges;
+  bit           core_judging;
+  realtime      core_release_time;
+  bit           grant_stalled;
+  logic [63:0]  grant_stalled_data;
+
+  // request source
+  logic [63:0]  send_queue[$];
+  logic [63:0]  ring[RING_SIZE][$];
+  int           ring_count;
+  bit           request_pause;
+  int           request_gap_percent;
+  bit           flood_enable;
+  int           flood_senders[$];
+  longint       messages_taken[4];
+
+  // remote senders
+  return_mode_t return_mode;
+  int           return_delay_min;
+  int           return_delay_max;
+  int           packet_size;
+  int           packet_count[NUM_SENDERS];
+  int           remote_unreturned[NUM_SENDERS];
+
+  // grant sink
+  ready_mode_t  ready_mode;
+  int           ready_percent;
+  int           ready_on;
+  int           ready_off;
+  int           depth_mode;
+  logic [23:0]  depth_value;
+
+  // grant statistics
+  longint       port_grants;
+  longint       last_port_grant;
+  longint       sender_grants[NUM_SENDERS];
+  longint       last_grant[NUM_SENDERS];
+  longint       class_count[MAX_CLASSES];
+  bit           log_enable;
+  longint       class_times[MAX_CLASSES][$];
+  longint       port_times[$];
+
+  // directed checks
+  int           lone_sender;
+  int           lone_max_gap;
+  int           lone_min_gap;
+  int           watch_sender;
+  longint       watch_limit;
+  longint       watch_since;
+  longint       watch_worst;
+  bit           sweep_enable;
+  bit           oc_check;
+  longint       oc_base;
+  longint       oc_limit;
+  longint       oc_grants;
+  longint       oc_returns;
+  longint       oc_worst;
+  bit           change_count;
+  int unsigned  change_cap;
+  longint       changes;
+
+  // register port
+  int           csr_reset_edges;
+  int           csr_release_edges;
+  bit           csr_judging;
+  bit           csr_abort;
+  bit           ack_previous;
+  logic [31:0]  rdata_previous;
+  bit           fork_done;
+  logic [31:0]  fork_value;
+  bit           fork_busy;
+  bit           fork_write;
+  logic [15:0]  fork_address;
+  logic [31:0]  fork_data;
+  bit           access_acked;
+
+  // REPORTING
+  function void fail(string text);
+    errors++;
+    if (errors <= max_errors)
+      $display("BENCH FAIL [%s] cycle %0d: %s", test_name, cycle, text);
+    if (errors == max_errors) begin
+      $display("BENCH FAIL [%s] too many errors, stopping", test_name);
+      $finish;
+    end
+  endfunction
+
+  function void note(string text);
+    $display("[%s] cycle %0d: %s", test_name, cycle, text);
+  endfunction
+
+  // MESSAGES
+  function automatic logic [63:0] message(int kind, int sender, longint amount);
+    logic [63:0] value;
+    value = '0;
+    value[63:62] = kind[1:0];
+    value[59:48] = sender[11:0];
+    value[23:0] = amount[23:0];
+    return value;
+  endfunction
+
+  function void send(int kind, int sender, longint amount);
+    send_queue.push_back(message(kind, sender, amount));
+  endfunction
+
+  function void schedule(logic [63:0] value, int delay);
+    ring[(cycle + delay) % RING_SIZE].push_back(value);
+    ring_count++;
+  endfunction
+
+  function void clear_traffic();
+    send_queue.delete();
+    for (int i = 0; i < RING_SIZE; i++)
+      ring[i].delete();
+    ring_count = 0;
+    return_mode = RETURN_NONE;
+    flood_enable = 0;
+  endfunction
+
+  // CLOCKS
+  initial begin
+    core_period = 1.205;
+    void'($value$plusargs("period_ns=%f", core_period));
+    core_high = $floor(core_period * 500.0) / 1000.0;
+    clk_core = 1'b0;
+    forever begin
+      #((core_period - core_high) * 1ns);
+      clk_core = 1'b1;
+      #(core_high * 1ns);
+      clk_core = 1'b0;
+    end
+  end
+
+  // The register clock starts at an odd offset to the core clock
+  initial begin
+    clk_csr = 1'b0;
+    #1.37ns;
+    forever begin
+      clk_csr = 1'b1;
+      #2.5ns;
+      clk_csr = 1'b0;
+      #2.5ns;
+    end
+  end
+
+  // GRANT HANDLING
+  function void handle_grant(logic [63:0] grant);
+    string  text;
+    int     sender;
+    int     group_class;
+    longint gap;
+    sender = int'(grant[59:48]);
+    group_class = model.group_class[sender >> 6];
+
+    text = model.check_grant(grant);
+    if (text != "")
+      fail($sformatf("grant %016x: %s", grant, text));
+
+    port_grants++;
+    last_port_grant = cycle;
+    sender_grants[sender]++;
+    class_count[group_class]++;
+    gap = cycle - last_grant[sender];
+    last_grant[sender] = cycle;
+    if (log_enable) begin
+      class_times[group_class].push_back(cycle);
+      port_times.push_back(cycle);
+    end
+
+    // lone sender
+    if (sender == lone_sender && sender_grants[sender] > 1) begin
+      if (gap > lone_max_gap)
+        lone_max_gap = int'(gap);
+      if (gap < lone_min_gap)
+        lone_min_gap = int'(gap);
+      if (gap > 7)
+        fail($sformatf("lone sender %0d re-granted after %0d cycles", sender, gap));
+    end
+
+    // watched sender
+    if (watch_sender >= 0 && group_class == model.group_class[watch_sender >> 6]) begin
+      if (sender == watch_sender)
+        watch_since = 0;
+      else
+        watch_since++;
+      if (watch_since > watch_worst)
+        watch_worst = watch_since;
+      if (watch_since == watch_limit + 1)
+        fail($sformatf("sender %0d not granted in %0d grants of its class", watch_sender, watch_since));
+    end
+
+    // overcommit
+    if (oc_check) begin
+      oc_grants++;
+      if (oc_base + oc_grants - oc_returns > oc_worst)
+        oc_worst = oc_base + oc_grants - oc_returns;
+      if (oc_base + oc_grants - oc_returns > oc_limit)
+        fail($sformatf("credit in flight at least %0d after a grant, allowed %0d",
+                       oc_base + oc_grants - oc_returns, oc_limit));
+    end
+
+    if (change_count && (grant[23:8] >= change_cap || grant[47:24] == 0))
+      changes++;
+
+    // remote sender
+    remote_unreturned[sender]++;
+    case (return_mode)
+      RETURN_EACH: begin
+        schedule(message(MSG_RETURN, sender, 1),
+                 $urandom_range(return_delay_max, return_delay_min));
+        remote_unreturned[sender]--;
+      end
+      RETURN_PACKET: begin
+        packet_count[sender]++;
+        if (packet_count[sender] == packet_size) begin
+          schedule(message(MSG_RETURN, sender, packet_size),
+                   $urandom_range(return_delay_max, return_delay_min));
+          remote_unreturned[sender] -= packet_size;
+          packet_count[sender] = 0;
+        end
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // CORE-SIDE DRIVER AND MONITOR
+  always @(posedge clk_core) begin : core_side
+    bit     granted;
+    bit     taken;
+    int     slot;
+    string  text;
+
+    cycle++;
+
+    // RESET TRACKING
+    if (!rst_core_n) begin
+      reset_edges++;
+      release_edges = 0;
+      if (reset_edges == 4)
+        core_judging = 1;
+    end
+    else begin
+      reset_edges = 0;
+      release_edges++;
+    end
+
+    // GRANT PORT
+    granted = 0;
+    if (core_judging) begin
+      if (!rst_core_n && reset_edges >= 4 && grant_valid !== 1'b0)
+        fail("grant_valid high three cycles into a core reset");
+      if (grant_stalled && rst_core_n && (grant_valid !== 1'b1 || grant_data !== grant_stalled_data))
+        fail($sformatf("grant %016x withdrawn or changed before its transfer", grant_stalled_data));
+      granted = grant_valid === 1'b1 && grant_ready === 1'b1;
+      if (granted)
+        handle_grant(grant_data);
+      grant_stalled = grant_valid === 1'b1 && grant_ready !== 1'b1 && rst_core_n;
+      grant_stalled_data = grant_data;
+    end
+
+    // REQUEST PORT
+    taken = 0;
+    if (core_judging) begin
+      if (!rst_core_n && reset_edges >= 4 && req_ready !== 1'b0)
+        fail("req_ready high three cycles into a core reset");
+      taken = req_valid === 1'b1 && req_ready === 1'b1;
+      if (taken && rst_core_n && release_edges < INIT_CYCLES)
+        fail($sformatf("request taken %0d cycles after the core reset ended", release_edges));
+      if (taken && rst_core_n) begin
+        model.take_message(req_data, cycle);
+        messages_taken[req_data[63:62]]++;
+        if (oc_check && req_data[63:62] == 2'd1)
+          oc_returns += req_data[23:0];
+        if (change_count && req_data[63:62] == 2'd1)
+          changes++;
+      end
+    end
+
+    // A reset clears the model once the block has had three cycles to act on it
+    if (!rst_core_n && reset_edges == 3) begin
+      model.core_reset();
+      grant_stalled = 0;
+    end
+
+    // RETURNS THAT FALL DUE
+    slot = int'(cycle % RING_SIZE);
+    while (ring[slot].size() != 0) begin
+      send_queue.push_back(ring[slot].pop_front());
+      ring_count--;
+    end
+    if (flood_enable && send_queue.size() == 0 && flood_senders.size() != 0)
+      send(MSG_REQUEST, flood_senders[$urandom_range(flood_senders.size() - 1)], 1);
+
+    // NEXT REQUEST
+    if (taken || req_valid !== 1'b1) begin
+      if (send_queue.size() != 0 && !request_pause && rst_core_n &&
+          $urandom_range(99) >= request_gap_percent) begin
+        req_valid <= 1'b1;
+        req_data <= send_queue.pop_front();
+      end
+      else begin
+        req_valid <= 1'b0;
+        req_data <= '0;
+      end
+    end
+
+    // GRANT READY
+    case (ready_mode)
+      READY_HIGH:    grant_ready <= 1'b1;
+      READY_LOW:     grant_ready <= 1'b0;
+      READY_RANDOM:  grant_ready <= $urandom_range(99) < ready_percent;
+      READY_PATTERN: grant_ready <= (cycle % (ready_on + ready_off)) < ready_on;
+      default:       grant_ready <= 1'b1;
+    endcase
+
+    // BUFFER DEPTH
+    if (depth_mode == 1)
+      rxbuf_depth <= 24'($urandom_range(24'h3FFF));
+    else
+      rxbuf_depth <= depth_value;
+
+    // STARVATION SWEEP
+    if (sweep_enable && rst_core_n && release_edges > INIT_CYCLES && cycle % 512 == 0) begin
+      text = model.sweep(cycle);
+      if (text != "")
+        fail(text);
+    end
+
+    if (cycle > cycle_limit) begin
+      fail("watchdog: run did not finish");
+      finish_run();
+    end
+
+    -> core_tick;
+  end
+
+  // REGISTER-PORT MONITOR
+  always @(posedge clk_csr) begin : csr_side
+    if (!rst_csr_n) begin
+      csr_reset_edges++;
+      csr_release_edges = 0;
+      if (csr_reset_edges == 4)
+        csr_judging = 1;
+      if (csr_judging && csr_reset_edges >= 4 && (csr_ack !== 1'b0 || csr_rdata !== '0))
+        fail($sformatf("csr_ack %b csr_rdata %08x at clk_csr edge %0d of a register-port reset", csr_ack, csr_rdata, csr_reset_edges));
+    end
+    else begin
+      csr_reset_edges = 0;
+      csr_release_edges++;
+      if (csr_judging && csr_release_edges >= 2) begin
+        if (csr_ack === 1'b1 && !ack_previous && csr_req !== 1'b1)
+          fail("csr_ack raised without a request");
+        if (csr_ack === 1'b0 && ack_previous && csr_req === 1'b1)
+          fail("csr_ack lowered while the request is still high");
+        if (csr_rdata !== rdata_previous && !(csr_ack === 1'b1 && !ack_previous && csr_we === 1'b0))
+          fail($sformatf("csr_rdata changed from %08x to %08x outside a read acknowledge",
+                         rdata_previous, csr_rdata));
+      end
+    end
+    ack_previous = csr_ack === 1'b1;
+    rdata_previous = csr_rdata;
+    -> csr_tick;
+  end
+
+  // WAITS
+  task automatic wait_core(int count);
+    repeat (count) @(core_tick);
+  endtask
+
+  task automatic wait_csr(int count);
+    repeat (count) @(csr_tick);
+  endtask
+
+  task automatic wait_sent();
+    while (send_queue.size() != 0 || req_valid === 1'b1)
+      @(core_tick);
+  endtask
+
+  task automatic wait_returns();
+    while (ring_count != 0 || send_queue.size() != 0 || req_valid === 1'b1)
+      @(core_tick);
+  endtask
+
+  task automatic wait_grants(int sender, longint count);
+    while (sender_grants[sender] < count)
+      @(core_tick);
+  endtask
+
+  task automatic wait_requests(longint start, longint count);
+    while (messages_taken[MSG_REQUEST] - start < count)
+      @(core_tick);
+  endtask
+
+  // Returns early, with a failure, when the grants stop coming
+  task automatic wait_port_grants(longint count, int limit, string label);
+    longint start;
+    start = cycle;
+    while (port_grants < count && cycle - start < limit)
+      @(core_tick);
+    if (port_grants < count)
+      fail($sformatf("%s: %0d grants short after %0d cycles", label, count - port_grants, limit));
+  endtask
+
+  // State of the first sender that the model still holds eligible
+  task automatic show_stranded();
+    int s;
+    s = model.first_eligible();
+    if (s >= 0)
+      check_sender(s);
+  endtask
+
+  // The block is idle once every message is in and no grant has left for a while.
+  // A full request FIFO for one bank takes over 200 cycles to apply, so the wait
+  // runs at least 400 cycles past the last message taken.
+  task automatic wait_quiet(int quiet);
+    longint taken;
+    wait_returns();
+    taken = cycle;
+    while (cycle - last_port_grant < quiet || cycle - taken < 400)
+      @(core_tick);
+    model.settle();
+  endtask
+
+  task automatic measure(int window, output longint grants);
+    longint start;
+    start = port_grants;
+    wait_core(window);
+    grants = port_grants - start;
+  endtask
+
+  task automatic expect_full_rate(int window, string label);
+    longint grants;
+    measure(window, grants);
+    note($sformatf("%s: %0d grants in %0d cycles (%0d per 1000)", label, grants, window,
+                   grants * 1000 / window));
+    if (grants != window)
+      fail($sformatf("%s: %0d grants in %0d cycles, expected one per cycle", label, grants, window));
+  endtask
+
+  // REGISTER ACCESS
+  // The access is dropped, without an acknowledge, when the bench resets the register port.
+  task automatic csr_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                            output logic [31:0] value, output bit done);
+    int count;
+    done = 0;
+    value = '0;
+    count = 0;
+    while (csr_ack !== 1'b0 || !rst_csr_n || csr_abort) begin
+      @(csr_tick);
+      count++;
+      if (count > CSR_TIMEOUT) begin
+        fail("register port never idle");
+        return;
+      end
+    end
+    access_acked = 0;
+    csr_req <= 1'b1;
+    csr_we <= write;
+    csr_addr <= address;
+    csr_wdata <= data;
+    count = 0;
+    forever begin
+      @(csr_tick);
+      if (csr_abort)
+        return;
+      if (csr_ack === 1'b1)
+        break;
+      count++;
+      if (count > CSR_TIMEOUT) begin
+        fail($sformatf("no acknowledge for %s of %04x", write ? "write" : "read", address));
+        csr_req <= 1'b0;
+        return;
+      end
+    end
+    value = csr_rdata;
+    done = 1;
+    access_acked = 1;
+
+    // hold the request a little past the acknowledge, as a slow master would
+    repeat ($urandom_range(2)) begin
+      @(csr_tick);
+      if (csr_abort)
+        return;
+    end
+    csr_req <= 1'b0;
+    count = 0;
+    forever begin
+      @(csr_tick);
+      if (csr_abort || csr_ack === 1'b0)
+        break;
+      count++;
+      if (count > CSR_TIMEOUT) begin
+        fail($sformatf("csr_ack stays high after %04x", address));
+        break;
+      end
+    end
+  endtask
+
+  task automatic csr_write(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] value;
+    bit          done;
+    csr_access(1'b1, address, data, value, done);
+    if (!done)
+      fail($sformatf("write of %04x not completed", address));
+  endtask
+
+  task automatic csr_read(input logic [15:0] address, output logic [31:0] value);
+    bit done;
+    csr_access(1'b0, address, '0, value, done);
+    if (!done)
+      fail($sformatf("read of %04x not completed", address));
+  endtask
+
+  task automatic csr_expect(input logic [15:0] address, input logic [31:0] expected, input string label);
+    logic [31:0] value;
+    csr_read(address, value);
+    if (value !== expected)
+      fail($sformatf("%s (%04x) reads %08x, expected %08x", label, address, value, expected));
+  endtask
+
+  // Background access, for a reset that lands while it is open
+  task automatic csr_fork(input bit write, input logic [15:0] address, input logic [31:0] data);
+    fork_busy = 1;
+    fork_done = 0;
+    fork_write = write;
+    fork_address = address;
+    fork_data = data;
+    fork
+      begin
+        csr_access(fork_write, fork_address, fork_data, fork_value, fork_done);
+        fork_busy = 0;
+      end
+    join_none
+  endtask
+
+  function logic [15:0] class_address(int c, int offset);
+    return 16'(16'h0100 + 16 * c + offset);
+  endfunction
+
+  function logic [15:0] group_address(int g);
+    return 16'(16'h0200 + 4 * g);
+  endfunction
+
+  task automatic set_group_class(int g, int c);
+    model.group_class_begin(g, c);
+    csr_write(group_address(g), c);
+    model.group_class_end(g, c);
+  endtask
+
+  task automatic set_sender_cap(int sender, int cap);
+    csr_write(ADDR_SENDER_CAP, (sender << 16) | (cap & 16'hFFFF));
+    model.cap_write(sender, cap, 0, cycle);
+  endtask
+
+  // Only while nothing is in the block
+  task automatic set_default_cap(int cap);
+    csr_write(ADDR_DEFAULT_CAP, cap);
+    model.set_default_cap(cap);
+  endtask
+
+  task automatic check_sender(int sender);
+    logic [31:0] low;
+    logic [31:0] high;
+    string       text;
+    csr_write(ADDR_SENDER_SELECT, sender);
+    csr_read(ADDR_STATE_LO, low);
+    csr_read(ADDR_STATE_HI, high);
+    text = model.check_state(sender, low, high);
+    if (text != "")
+      fail(text);
+  endtask
+
+  // Statistics and the block total against the model, with the block idle
+  task automatic check_totals(string label);
+    logic [31:0] value;
+    longint      low;
+    longint      high;
+    model.total_credit_range(low, high);
+    csr_read(ADDR_TOTAL_CREDIT, value);
+    if (value < low || value > high)
+      fail($sformatf("%s: TOTAL_CREDIT %0d, model %0d to %0d", label, value, low, high));
+    model.clamped_range(low, high);
+    csr_read(ADDR_STAT_CLAMPED, value);
+    if (value < low || value > high)
+      fail($sformatf("%s: STAT_CLAMPED %0d, model %0d to %0d", label, value, low, high));
+    csr_read(ADDR_STAT_GRANTS, value);
+    if (value !== 32'(model.grants))
+      fail($sformatf("%s: STAT_GRANTS %0d, model %0d", label, value, model.grants));
+    csr_read(ADDR_STAT_REQUESTS, value);
+    if (value !== 32'(model.requests))
+      fail($sformatf("%s: STAT_REQUESTS %0d, model %0d", label, value, model.requests));
+    csr_read(ADDR_STAT_BAD_TYPE, value);
+    if (value !== 32'(model.bad_types))
+      fail($sformatf("%s: STAT_BAD_TYPE %0d, model %0d", label, value, model.bad_types));
+  endtask
+
+  task automatic check_served(string label);
+    int count;
+    count = model.count_eligible();
+    if (count != 0)
+      fail($sformatf("%s: %0d senders left eligible, first %0d: %s", label, count,
+                     model.first_eligible(), model.describe(model.first_eligible())));
+  endtask
+
+  function void check_ratio(string label, int class_a, int class_b, int weight_a, int weight_b,
+                            longint count_a, longint count_b);
+    longint difference;
+    difference = count_a * weight_b - count_b * weight_a;
+    if (difference < 0)
+      difference = -difference;
+    note($sformatf("%s: class %0d %0d grants (weight %0d), class %0d %0d grants (weight %0d)",
+                   label, class_a, count_a, weight_a, class_b, count_b, weight_b));
+    if (difference > 2 * weight_a * weight_b)
+      fail($sformatf("%s: grants %0d:%0d against weights %0d:%0d", label, count_a, count_b,
+                     weight_a, weight_b));
+  endfunction
+
+  // Every window between two logged grants against burst + W x rate / 65,536 + 6
+  function void check_pacing(string label, longint times[$], longint burst, longint rate);
+    longint worst;
+    if (rate > 65536)
+      rate = 65536;
+    worst = 0;
+    for (int j = 0; j < times.size(); j++)
+      for (int i = 0; i <= j; i++) begin
+        longint width;
+        longint excess;
+        width = times[j] - times[i] + 1;
+        excess = longint'(j - i + 1) * 65536 - (burst + 6) * 65536 - width * rate;
+        if (excess > worst)
+          worst = excess;
+      end
+    if (worst > 0)
+      fail($sformatf("%s: a window holds %0d grants above burst %0d + W x %0d / 65536 + 6",
+                     label, (worst + 65535) / 65536, burst, rate));
+  endfunction
+
+  // START-UP
+  task automatic start_up();
+    logic [31:0] value;
+    wait_core(12);
+    #0.43ns;
+    rst_core_n = 1'b1;
+    core_release_time = $realtime;
+    @(csr_tick);
+    #1.9ns;
+    rst_csr_n = 1'b1;
+    @(csr_tick);
+    csr_read(ADDR_STATUS, value);
+    if (value !== 32'h1)
+      fail($sformatf("STATUS reads %08x after the first reset", value));
+    if ($realtime - core_release_time < INIT_CYCLES * core_period * 1ns)
+      fail("first register access performed before initialisation ended");
+    csr_read(ADDR_ID, value);
+    if (value[31:16] !== 16'h4353 || value[7:0] !== 8'h01)
+      fail($sformatf("ID reads %08x", value));
+    num_classes = value[15:8];
+    model.num_classes = num_classes;
+    note($sformatf("ID %08x, %0d classes", value, num_classes));
+    if (num_classes < 4 || num_classes > MAX_CLASSES)
+      fail($sformatf("NUM_CLASSES %0d outside what the bench can run", num_classes));
+  endtask
+
+  // RESET PULSES
+  task automatic core_reset_pulse(int hold);
+    @(core_tick);
+    #0.37ns;
+    rst_core_n = 1'b0;
+    request_pause = 1;
+    wait_core(hold);
+    #0.29ns;
+    rst_core_n = 1'b1;
+    core_release_time = $realtime;
+    request_pause = 0;
+  endtask
+
+  task automatic csr_reset_pulse(int hold);
+    #1.1ns;
+    rst_csr_n = 1'b0;
+    csr_abort = 1;
+    csr_req <= 1'b0;
+    wait_csr(hold);
+    #1.7ns;
+    rst_csr_n = 1'b1;
+    csr_abort = 0;
+    @(csr_tick);
+  endtask
+
+  // TESTS
+
+  // Sustained workload with every sender active from reset
+  task automatic test_workload();
+    longint      start;
+    longint      grants;
+    int          window;
+    cycle_limit = cycle + 40000;
+    csr_write(ADDR_BDP, 8192);
+    depth_mode = 1;
+    sweep_enable = 1;
+    return_mode = RETURN_EACH;
+    return_delay_min = 600;
+    return_delay_max = 1000;
+    start = messages_taken[MSG_REQUEST];
+    for (int s = 0; s < NUM_SENDERS; s++)
+      send(MSG_REQUEST, s, 16);
+    while (messages_taken[MSG_REQUEST] - start < NUM_SENDERS)
+      @(core_tick);
+    note($sformatf("all senders requested, %0d grants so far", port_grants));
+    wait_core(500);
+    window = 3000;
+    measure(window, grants);
+    $display("FIGURE grants_per_kcycle %0d", grants * 1000 / window);
+    if (grants * 1000 / window < 1000)
+      fail($sformatf("%0d grants in %0d cycles of the sustained workload", grants, window));
+
+    // stop and compare
+    csr_write(ADDR_CTRL, 0);
+    clear_traffic();
+    wait_quiet(200);
+    check_totals("workload");
+    check_sender(0);
+    check_sender(1);
+    check_sender(2345);
+    check_sender(4095);
+  endtask
+
+  // Lone senders, then request-path sets that meet the pick of their row
+  task automatic test_lone();
+    longint earlier;
+    int     lone_senders[$] = '{4000, 7, 1234};
+    cycle_limit = cycle + 40000;
+    sweep_enable = 1;
+
+    for (int i = 0; i < lone_senders.size(); i++) begin
+      int s;
+      s = lone_senders[i];
+      set_sender_cap(s, 1000);
+      lone_sender = s;
+      lone_max_gap = 0;
+      lone_min_gap = 1000;
+      earlier = sender_grants[s];
+      send(MSG_REQUEST, s, 150);
+      wait_grants(s, earlier + 150);
+      note($sformatf("lone sender %0d: re-grant every %0d to %0d cycles", s, lone_min_gap, lone_max_gap));
+      lone_sender = -1;
+    end
+
+    // a set of row 9 while sender 576 keeps the row busy
+    set_sender_cap(576, 1000);
+    send(MSG_REQUEST, 576, 400);
+    for (int offset = 0; offset < 12; offset++) begin
+      earlier = sender_grants[576];
+      wait_grants(576, earlier + 1);
+      wait_core(offset);
+      earlier = sender_grants[600];
+      send(MSG_REQUEST, 600, 1);
+      for (int i = 0; i < 400 && sender_grants[600] == earlier; i++)
+        @(core_tick);
+      if (sender_grants[600] == earlier)
+        fail($sformatf("sender 600 not granted after its request at offset %0d", offset));
+    end
+    send(MSG_RESET, 576, 0);
+
+    // a request-path set meeting the grant-path clear of one row
+    for (int offset = 0; offset < 16; offset++) begin
+      longint first;
+      longint second;
+      first = sender_grants[640];
+      second = sender_grants[664];
+      send(MSG_REQUEST, 640, 2);
+      wait_core(offset);
+      send(MSG_REQUEST, 664, 1);
+      for (int i = 0; i < 400 && (sender_grants[640] < first + 2 || sender_grants[664] == second); i++)
+        @(core_tick);
+      if (sender_grants[640] < first + 2 || sender_grants[664] == second)
+        fail($sformatf("senders 640 and 664 not served at offset %0d", offset));
+    end
+
+    wait_quiet(100);
+    check_totals("lone");
+    check_served("lone");
+    check_sender(576);
+    check_sender(600);
+    check_sender(640);
+  endtask
+
+  // All eligible senders in one bank, then the bank-mask case
+  task automatic test_hotspot();
+    longint start;
+    longint start_cycle;
+    int     bank_mask_senders[$] = '{0, 8, 16, 64, 130, 138, 146};
+    cycle_limit = cycle + 40000;
+    sweep_enable = 1;
+    return_mode = RETURN_EACH;
+    return_delay_min = 40;
+    return_delay_max = 120;
+
+    start = port_grants;
+    for (int k = 0; k < 256; k++)
+      send(MSG_REQUEST, 8 * k + 5, 3);
+    wait_core(300);
+    start_cycle = cycle;
+    while (port_grants - start < 700)
+      @(core_tick);
+    note($sformatf("bank 5 alone: 700 grants in %0d cycles", cycle - start_cycle));
+
+    // six senders in one bank
+    for (int k = 0; k < 6; k++)
+      send(MSG_REQUEST, 8 * k + 5, 30);
+    wait_quiet(200);
+    check_totals("bank 5");
+    check_served("bank 5");
+    for (int k = 0; k < 256; k += 17)
+      check_sender(8 * k + 5);
+
+    // bank-mask case
+    return_delay_min = 30;
+    return_delay_max = 60;
+    foreach (bank_mask_senders[i])
+      send(MSG_REQUEST, bank_mask_senders[i], 5000);
+    wait_core(300);
+    watch_sender = 64;
+    watch_limit = 2 * bank_mask_senders.size() + 256;
+    watch_since = 0;
+    watch_worst = 0;
+    start = sender_grants[64];
+    begin
+      longint others;
+      others = port_grants;
+      wait_core(2000);
+      others = port_grants - others - (sender_grants[64] - start);
+      note($sformatf("bank-mask case: sender 64 %0d grants, the other six %0d, longest wait %0d grants",
+                     sender_grants[64] - start, others, watch_worst));
+    end
+    if (sender_grants[64] == start)
+      fail("sender 64 not granted while the others have demand");
+    watch_sender = -1;
+    csr_write(ADDR_CTRL, 0);
+    wait_returns();
+    foreach (bank_mask_senders[i])
+      send(MSG_RESET, bank_mask_senders[i], 0);
+    wait_sent();
+    csr_write(ADDR_CTRL, 1);
+    wait_quiet(200);
+    check_totals("bank mask");
+    check_served("bank mask");
+    check_sender(64);
+  endtask
+
+  // One group at full rate, then a one-group class against a wide one
+  task automatic test_incast();
+    longint start[MAX_CLASSES];
+    cycle_limit = cycle + 40000;
+    sweep_enable = 1;
+
+    for (int s = 448; s < 512; s++)
+      send(MSG_REQUEST, s, 40);
+    wait_sent();
+    wait_core(200);
+    expect_full_rate(1000, "one-group incast");
+    csr_write(ADDR_CTRL, 0);
+    for (int s = 448; s < 512; s++)
+      send(MSG_RESET, s, 0);
+    wait_sent();
+    csr_write(ADDR_CTRL, 1);
+    wait_quiet(100);
+    check_totals("incast");
+    check_served("incast");
+
+    // class 1 holds group 9 alone
+    set_group_class(9, 1);
+    csr_write(class_address(1, 0), 3);
+    for (int s = 0; s < 256; s++)
+      send(MSG_REQUEST, s, 20);
+    for (int s = 576; s < 640; s++)
+      send(MSG_REQUEST, s, 60);
+    wait_sent();
+    wait_core(100);
+    for (int c = 0; c < MAX_CLASSES; c++)
+      start[c] = class_count[c];
+    begin
+      longint grants;
+      measure(1500, grants);
+      note($sformatf("one-group class run: %0d grants in 1500 cycles", grants));
+    end
+    check_ratio("one-group class", 0, 1, 1, 3, class_count[0] - start[0], class_count[1] - start[1]);
+    csr_write(ADDR_CTRL, 0);
+    for (int s = 0; s < 256; s++)
+      send(MSG_RESET, s, 0);
+    for (int s = 576; s < 640; s++)
+      send(MSG_RESET, s, 0);
+    wait_sent();
+    csr_write(ADDR_CTRL, 1);
+    wait_quiet(100);
+    check_totals("one-group class");
+    check_served("one-group class");
+    check_sender(600);
+  endtask
+
+  // Caps that limit every sender, below and above one eligibility change per cycle
+  task automatic test_caplimit();
+    longint start_changes;
+    longint start_cycle;
+    longint start_grants;
+    longint grants;
+    cycle_limit = cycle + 45000;
+    sweep_enable = 1;
+
+    // cap 3 and returns of 3, two changes per three grants
+    set_default_cap(3);
+    return_mode = RETURN_PACKET;
+    packet_size = 3;
+    return_delay_min = 60;
+    return_delay_max = 160;
+    start_changes = messages_taken[MSG_REQUEST];
+    for (int s = 1024; s < 2048; s++)
+      send(MSG_REQUEST, s, 1000);
+    wait_requests(start_changes, 1024);
+    wait_core(300);
+    change_count = 1;
+    change_cap = 3;
+    start_changes = changes;
+    measure(1500, grants);
+    note($sformatf("cap 3: %0d grants and %0d eligibility changes in 1500 cycles", grants, changes - start_changes));
+    if (changes - start_changes > 1500)
+      fail("cap 3 traffic changes eligibility more than once per cycle");
+    if (grants != 1500)
+      fail($sformatf("cap 3: %0d grants in 1500 cycles, expected one per cycle", grants));
+    change_count = 0;
+    csr_write(ADDR_CTRL, 0);
+    return_mode = RETURN_NONE;
+    wait_returns();
+    for (int s = 1024; s < 2048; s++)
+      send(MSG_RESET, s, 0);
+    wait_quiet(100);
+    check_totals("cap 3");
+
+    // cap 1 and returns of 1, two changes per grant
+    set_default_cap(1);
+    csr_write(ADDR_CTRL, 1);
+    return_mode = RETURN_EACH;
+    return_delay_min = 20;
+    return_delay_max = 60;
+    start_grants = port_grants;
+    start_changes = messages_taken[MSG_REQUEST];
+    for (int s = 0; s < 512; s++)
+      send(MSG_REQUEST, s, 3);
+    wait_requests(start_changes, 512);
+    change_count = 1;
+    change_cap = 1;
+    start_changes = changes;
+    start_cycle = cycle;
+    start_grants = port_grants;
+    wait_port_grants(start_grants + 600, 12000, "cap 1");
+    note($sformatf("cap 1: %0d grants and %0d eligibility changes in %0d cycles (%0d grants per 1000)",
+                   port_grants - start_grants, changes - start_changes, cycle - start_cycle,
+                   (port_grants - start_grants) * 1000 / (cycle - start_cycle + 1)));
+    change_count = 0;
+    wait_quiet(200);
+    check_totals("cap 1");
+    check_served("cap 1");
+    show_stranded();
+    for (int s = 0; s < 512; s += 73)
+      check_sender(s);
+    set_default_cap(64);
+  endtask
+
+  // Class weights, then a group moved to another class in mid-traffic
+  task automatic test_remap();
+    longint start[MAX_CLASSES];
+    longint count[MAX_CLASSES];
+    cycle_limit = cycle + 40000;
+    sweep_enable = 1;
+
+    csr_write(class_address(0, 0), 5);
+    csr_write(class_address(1, 0), 2);
+    csr_write(class_address(2, 0), 3);
+    for (int g = 4; g < 8; g++)
+      set_group_class(g, 1);
+    for (int s = 0; s < 512; s++)
+      send(MSG_REQUEST, s, 30);
+    wait_sent();
+    wait_core(100);
+    for (int c = 0; c < MAX_CLASSES; c++)
+      start[c] = class_count[c];
+    wait_core(1500);
+    for (int c = 0; c < MAX_CLASSES; c++)
+      count[c] = class_count[c] - start[c];
+    check_ratio("weights 5:2", 0, 1, 5, 2, count[0], count[1]);
+
+    // group 4 from class 1 to class 2 with traffic running
+    for (int s = 256; s < 320; s += 5)
+      send(MSG_REQUEST, s, 2);
+    set_group_class(4, 2);
+    for (int s = 256; s < 320; s++)
+      send(MSG_REQUEST, s, 5);
+    wait_core(50);
+    for (int c = 0; c < MAX_CLASSES; c++)
+      start[c] = class_count[c];
+    wait_core(1500);
+    for (int c = 0; c < MAX_CLASSES; c++)
+      count[c] = class_count[c] - start[c];
+    check_ratio("after remap", 0, 1, 5, 2, count[0], count[1]);
+    check_ratio("after remap", 0, 2, 5, 3, count[0], count[2]);
+    check_ratio("after remap", 1, 2, 2, 3, count[1], count[2]);
+
+    // and back, with no check of the share
+    set_group_class(4, 1);
+    wait_core(200);
+    csr_write(ADDR_CTRL, 0);
+    for (int s = 0; s < 512; s++)
+      send(MSG_RESET, s, 0);
+    wait_sent();
+    csr_write(ADDR_CTRL, 1);
+    wait_quiet(100);
+    check_totals("remap");
+    check_served("remap");
+    check_sender(260);
+    check_sender(300);
+  endtask
+
+  // Core reset alone in mid-traffic, and returns that arrive after it
+  task automatic test_core_reset();
+    logic [31:0] value;
+    longint      earlier;
+    longint      after;
+    realtime     started;
+    cycle_limit = cycle + 40000;
+    sweep_enable = 1;
+
+    set_default_cap(100);
+    csr_write(class_address(1, 0), 4);
+    set_group_class(2, 1);
+    csr_write(ADDR_BDP, 3000);
+    return_mode = RETURN_EACH;
+    return_delay_min = 100;
+    return_delay_max = 300;
+    ready_mode = READY_RANDOM;
+    ready_percent = 90;
+    for (int s = 0; s < 512; s++)
+      send(MSG_REQUEST, s, 20);
+    wait_core(1200);
+
+    // a read open across the reset
+    earlier = port_grants;
+    csr_fork(1'b0, ADDR_STAT_GRANTS, 0);
+    wait_csr(3);
+    core_reset_pulse(20);
+    after = port_grants;
+    send_queue.delete();
+    send_queue.push_front(message(MSG_REQUEST, 3000, 5));
+    ready_mode = READY_HIGH;
+    while (fork_busy)
+      @(csr_tick);
+    if (!fork_done)
+      fail("read open across the core reset not completed");
+    else if (!(fork_value >= earlier && fork_value <= after) && fork_value > port_grants - after)
+      fail($sformatf("read open across the core reset returns %0d, before the reset %0d to %0d",
+                     fork_value, earlier, after));
+    csr_expect(ADDR_STATUS, 1, "STATUS after core reset");
+    csr_expect(ADDR_DEFAULT_CAP, 64, "DEFAULT_CAP after core reset");
+    csr_expect(class_address(1, 0), 1, "CLASS_WEIGHT[1] after core reset");
+    csr_expect(group_address(2), 0, "GROUP_CLASS[2] after core reset");
+    csr_expect(ADDR_BDP, 2048, "BDP after core reset");
+    wait_grants(3000, 5);
+    return_mode = RETURN_NONE;
+    wait_quiet(100);
+    note($sformatf("returns after the core reset: %0d clamped", model.clamped_base));
+    if (model.clamped_base == 0)
+      fail("no return arrived after the core reset");
+    check_totals("after core reset");
+    check_sender(3000);
+    check_sender(5);
+
+    // accesses on every port in the first cycle after the reset
+    return_mode = RETURN_EACH;
+    return_delay_min = 50;
+    return_delay_max = 150;
+    for (int s = 1024; s < 1280; s++)
+      send(MSG_REQUEST, s, 10);
+    wait_core(600);
+    core_reset_pulse(8);
+    send_queue.delete();
+    send_queue.push_front(message(MSG_REQUEST, 2000, 3));
+    ready_mode = READY_HIGH;
+    @(csr_tick);
+    started = $realtime;
+    csr_read(ADDR_STATUS, value);
+    if (value !== 32'h1)
+      fail($sformatf("STATUS reads %08x in the first access after the core reset", value));
+    if ($realtime - core_release_time < INIT_CYCLES * core_period * 1ns)
+      fail($sformatf("register access acknowledged %0t after the core reset ended", $realtime - core_release_time));
+    note($sformatf("first access after the core reset acknowledged after %0.1f ns", ($realtime - started) / 1ns));
+    wait_grants(2000, 3);
+    return_mode = RETURN_NONE;
+
+    // full rate after returns that the reset made stale
+    earlier = messages_taken[MSG_REQUEST];
+    for (int s = 2048; s < 2304; s++)
+      send(MSG_REQUEST, s, 20);
+    while (messages_taken[MSG_REQUEST] < earlier + 256)
+      @(core_tick);
+    wait_core(100);
+    expect_full_rate(600, "after core reset");
+    csr_write(ADDR_CTRL, 0);
+    wait_quiet(100);
+    check_totals("second core reset");
+    check_sender(2000);
+    check_sender(2050);
+  endtask
+
+  // Duplicated returns, returns after a sender reset, and the register map
+  task automatic test_returns();
+    int          spacing_list[$] = '{0, 2, 3, 5};
+    cycle_limit = cycle + 40000;
+    sweep_enable = 1;
+
+    check_register_map();
+
+    // close messages on one bank word, with no grant in between
+    csr_write(ADDR_CTRL, 0);
+    for (int i = 0; i < 4; i++) begin
+      int low;
+      low = 32 * i + 5;
+      send(MSG_REQUEST, low, 3);
+      wait_core(spacing_list[i]);
+      send(MSG_REQUEST, low + 8, 4);
+      wait_core(spacing_list[i]);
+      send(MSG_REQUEST, low + 16, 5);
+      wait_core(spacing_list[i]);
+      send(MSG_REQUEST, low + 16, 6);
+      wait_core(spacing_list[i]);
+    end
+    wait_sent();
+    wait_core(200);
+    model.settle();
+    for (int i = 0; i < 4; i++) begin
+      check_sender(32 * i + 5);
+      check_sender(32 * i + 13);
+      check_sender(32 * i + 21);
+    end
+    for (int s = 5; s < 128; s += 8)
+      send(MSG_RESET, s, 0);
+
+    // grant enable and a saturating request
+    send(MSG_REQUEST, 400, 24'hFF_FFFF);
+    send(MSG_REQUEST, 400, 24'hFF_FFFF);
+    send(MSG_REQUEST, 500, 0);
+    wait_sent();
+    wait_core(200);
+    model.settle();
+    if (sender_grants[400] != 0)
+      fail("grant made while CTRL grant enable is 0");
+    check_sender(400);
+    check_sender(500);
+    send(MSG_RESET, 400, 0);
+    wait_sent();
+    csr_write(ADDR_CTRL, 1);
+    wait_quiet(100);
+    check_sender(400);
+
+    // duplicated return
+    send(MSG_REQUEST, 100, 6);
+    wait_grants(100, 6);
+    send(MSG_RETURN, 100, 6);
+    send(MSG_RETURN, 100, 6);
+    send(MSG_REQUEST, 101, 6);
+    wait_grants(101, 6);
+    send(MSG_RETURN, 101, 4);
+    send(MSG_RETURN, 101, 4);
+    wait_quiet(100);
+    check_totals("duplicated return");
+    check_sender(100);
+    check_sender(101);
+
+    // a return that overtakes nothing but meets grants of its sender
+    send(MSG_REQUEST, 102, 20);
+    wait_grants(102, 3);
+    send(MSG_RETURN, 102, 2);
+    send(MSG_RETURN, 102, 2);
+    wait_quiet(100);
+    check_totals("return during grants");
+    check_sender(102);
+
+    // return after a sender reset
+    send(MSG_REQUEST, 200, 20);
+    wait_grants(200, 20);
+    wait_quiet(50);
+    check_totals("before sender reset");
+    send(MSG_RESET, 200, 0);
+    wait_quiet(50);
+    check_totals("after sender reset");
+    send(MSG_RETURN, 200, 20);
+    wait_quiet(50);
+    check_totals("return after sender reset");
+    check_sender(200);
+
+    // sender reset with request left, cap and class kept
+    set_group_class(4, 2);
+    set_sender_cap(300, 8);
+    send(MSG_REQUEST, 300, 1000);
+    wait_grants(300, 8);
+    wait_quiet(100);
+    check_sender(300);
+    send(MSG_RESET, 300, 0);
+    send(MSG_BAD, 300, 55);
+    wait_quiet(100);
+    check_sender(300);
+    check_totals("sender reset");
+    note($sformatf("clamped returns so far %0d", model.clamped_base));
+
+    // full rate afterwards
+    for (int s = 640; s < 896; s++)
+      send(MSG_REQUEST, s, 20);
+    wait_sent();
+    wait_core(100);
+    expect_full_rate(600, "after returns");
+    csr_write(ADDR_CTRL, 0);
+    wait_quiet(100);
+    check_totals("returns");
+  endtask
+
+  task automatic check_register_map();
+    logic [31:0] id;
+    int          sample_groups[$] = '{0, 1, 17, 40, 63};
+    csr_read(ADDR_ID, id);
+
+    // reset values
+    csr_expect(ADDR_STATUS, 32'h1, "STATUS");
+    csr_expect(ADDR_CTRL, 32'h1, "CTRL");
+    csr_expect(ADDR_DEFAULT_CAP, 64, "DEFAULT_CAP");
+    csr_expect(ADDR_BDP, 2048, "BDP");
+    csr_expect(ADDR_DEPTH_LOW, 32'h4000, "DEPTH_LOW");
+    csr_expect(ADDR_DEPTH_HIGH, 32'h10000, "DEPTH_HIGH");
+    csr_expect(ADDR_FILTER_SHIFT, 4, "FILTER_SHIFT");
+    csr_expect(ADDR_PORT_RATE, 32'h10000, "PORT_RATE");
+    csr_expect(ADDR_PORT_BURST, 16, "PORT_BURST");
+    csr_expect(ADDR_FILTERED_DEPTH, 0, "FILTERED_DEPTH");
+    csr_expect(ADDR_ALLOWED_CREDIT, 4096, "ALLOWED_CREDIT");
+    csr_expect(ADDR_TOTAL_CREDIT, 0, "TOTAL_CREDIT");
+    csr_expect(ADDR_STAT_GRANTS, 0, "STAT_GRANTS");
+    csr_expect(ADDR_STAT_REQUESTS, 0, "STAT_REQUESTS");
+    csr_expect(ADDR_STAT_CLAMPED, 0, "STAT_CLAMPED");
+    csr_expect(ADDR_STAT_BAD_TYPE, 0, "STAT_BAD_TYPE");
+    csr_expect(ADDR_SENDER_SELECT, 0, "SENDER_SELECT");
+    csr_expect(ADDR_SENDER_CAP, 0, "SENDER_CAP");
+    for (int c = 0; c < MAX_CLASSES; c++) begin
+      expect_class_registers(c);
+    end
+    foreach (sample_groups[i])
+      csr_expect(group_address(sample_groups[i]), 0, "GROUP_CLASS");
+
+    // unlisted addresses
+    csr_expect(16'h0034, 0, "unlisted 0x0034");
+    csr_expect(16'h0050, 0, "unlisted 0x0050");
+    csr_expect(16'h010C, 0, "unlisted 0x010C");
+    csr_expect(16'h0310, 0, "unlisted 0x0310");
+    csr_expect(16'h0400, 0, "unlisted 0x0400");
+    csr_expect(16'hFFFC, 0, "unlisted 0xFFFC");
+
+    // field widths
+    csr_write(ADDR_DEFAULT_CAP, 32'hFFFF_FFFF);
+    csr_expect(ADDR_DEFAULT_CAP, 32'hFFFF, "DEFAULT_CAP width");
+    csr_write(ADDR_BDP, 32'hFFFF_FFFF);
+    csr_expect(ADDR_BDP, 32'hFF_FFFF, "BDP width");
+    csr_write(ADDR_DEPTH_LOW, 32'hFFFF_FFFF);
+    csr_expect(ADDR_DEPTH_LOW, 32'hFF_FFFF, "DEPTH_LOW width");
+    csr_write(ADDR_DEPTH_HIGH, 32'hFFFF_FFFF);
+    csr_expect(ADDR_DEPTH_HIGH, 32'hFF_FFFF, "DEPTH_HIGH width");
+    csr_write(ADDR_FILTER_SHIFT, 32'hFFFF_FFFF);
+    csr_expect(ADDR_FILTER_SHIFT, 32'hF, "FILTER_SHIFT width");
+    csr_write(ADDR_PORT_RATE, 32'hFFFF_FFFF);
+    csr_expect(ADDR_PORT_RATE, 32'h1_FFFF, "PORT_RATE width");
+    csr_write(ADDR_PORT_BURST, 32'hFFFF_FFFF);
+    csr_expect(ADDR_PORT_BURST, 32'hFFFF, "PORT_BURST width");
+    csr_write(ADDR_CTRL, 32'hFFFF_FFFE);
+    csr_expect(ADDR_CTRL, 32'h0, "CTRL width");
+    csr_write(ADDR_SENDER_SELECT, 32'hFFFF_FFFF);
+    csr_expect(ADDR_SENDER_SELECT, 32'hFFF, "SENDER_SELECT width");
+    csr_write(class_address(num_classes - 1, 0), 32'hFFFF_FFFF);
+    csr_expect(class_address(num_classes - 1, 0), 32'hFF, "CLASS_WEIGHT width");
+    csr_write(class_address(num_classes - 1, 4), 32'hFFFF_FFFF);
+    csr_expect(class_address(num_classes - 1, 4), 32'h1_FFFF, "CLASS_RATE width");
+    csr_write(class_address(num_classes - 1, 8), 32'hFFFF_FFFF);
+    csr_expect(class_address(num_classes - 1, 8), 32'hFFFF, "CLASS_BURST width");
+
+    // ignored writes
+    csr_write(ADDR_ID, 32'h1234_5678);
+    csr_expect(ADDR_ID, id, "ID after a write");
+    csr_write(ADDR_STATUS, 0);
+    csr_expect(ADDR_STATUS, 1, "STATUS after a write");
+    csr_write(ADDR_TOTAL_CREDIT, 32'h55);
+    csr_expect(ADDR_TOTAL_CREDIT, 0, "TOTAL_CREDIT after a write");
+    csr_write(ADDR_STAT_GRANTS, 32'h55);
+    csr_expect(ADDR_STAT_GRANTS, 0, "STAT_GRANTS after a write");
+    csr_write(16'h0034, 32'h55);
+    csr_expect(16'h0034, 0, "unlisted after a write");
+    csr_write(class_address(num_classes, 0), 32'h55);
+    csr_expect(class_address(num_classes, 0), 0, "CLASS_WEIGHT beyond NUM_CLASSES");
+    csr_write(group_address(17), num_classes - 1);
+    csr_write(group_address(17), num_classes);
+    csr_write(group_address(17), 32'hF);
+    csr_expect(group_address(17), num_classes - 1, "GROUP_CLASS after a class out of range");
+
+    // low address bits
+    csr_write(16'h000E, 77);
+    csr_expect(16'h000D, 77, "DEFAULT_CAP through addr[1:0]");
+
+    // defaults back
+    csr_write(ADDR_DEFAULT_CAP, 64);
+    csr_write(ADDR_BDP, 2048);
+    csr_write(ADDR_DEPTH_LOW, 32'h4000);
+    csr_write(ADDR_DEPTH_HIGH, 32'h10000);
+    csr_write(ADDR_FILTER_SHIFT, 4);
+    csr_write(ADDR_PORT_RATE, 32'h10000);
+    csr_write(ADDR_PORT_BURST, 16);
+    csr_write(ADDR_CTRL, 1);
+    csr_write(ADDR_SENDER_SELECT, 0);
+    csr_write(class_address(num_classes - 1, 0), 1);
+    csr_write(class_address(num_classes - 1, 4), 32'h10000);
+    csr_write(class_address(num_classes - 1, 8), 16);
+    csr_write(group_address(17), 0);
+    wait_core(40);
+    csr_expect(ADDR_ALLOWED_CREDIT, 4096, "ALLOWED_CREDIT after restore");
+  endtask
+
+  task automatic expect_class_registers(int c);
+    if (c < num_classes) begin
+      csr_expect(class_address(c, 0), 1, $sformatf("CLASS_WEIGHT[%0d]", c));
+      csr_expect(class_address(c, 4), 32'h10000, $sformatf("CLASS_RATE[%0d]", c));
+      csr_expect(class_address(c, 8), 16, $sformatf("CLASS_BURST[%0d]", c));
+    end
+    else begin
+      csr_expect(class_address(c, 0), 0, $sformatf("CLASS_WEIGHT[%0d]", c));
+      csr_expect(class_address(c, 4), 0, $sformatf("CLASS_RATE[%0d]", c));
+      csr_expect(class_address(c, 8), 0, $sformatf("CLASS_BURST[%0d]", c));
+    end
+  endtask
+
+  // Register-port reset alone, during slow indirect writes and in mid-traffic
+  task automatic test_csr_reset();
+    logic [31:0] id;
+    longint      earlier;
+    int          open_at_reset;
+    cycle_limit = cycle + 60000;
+    sweep_enable = 1;
+    csr_read(ADDR_ID, id);
+    csr_write(class_address(3, 0), 32'h5A);
+
+    // bank 3 kept busy by grants and flooded with requests
+    return_mode = RETURN_PACKET;
+    packet_size = 4;
+    return_delay_min = 20;
+    return_delay_max = 40;
+    earlier = messages_taken[MSG_REQUEST];
+    for (int k = 0; k < 128; k++) begin
+      send(MSG_REQUEST, 8 * k + 3, 1000);
+      flood_senders.push_back(8 * k + 3);
+    end
+    wait_requests(earlier, 128);
+    flood_enable = 1;
+    wait_core(300);
+
+    open_at_reset = 0;
+    for (int delay = 0; delay < 12; delay++) begin
+      int cap;
+      cap = 100 + delay;
+      @(csr_tick);
+      csr_fork(1'b1, ADDR_SENDER_CAP, (1603 << 16) | cap);
+      wait_csr(delay);
+      earlier = port_grants;
+      if (access_acked) begin
+        model.cap_write(1603, cap, 0, cycle);
+      end
+      else begin
+        model.cap_write(1603, cap, 1, cycle);
+        open_at_reset++;
+      end
+      csr_reset_pulse(4);
+      if (port_grants == earlier)
+        fail("no grant during the register-port reset");
+      csr_expect(ADDR_ID, id, "first read after the register-port reset");
+      csr_expect(class_address(3, 0), 32'h5A, "CLASS_WEIGHT[3] after the register-port reset");
+    end
+    note($sformatf("%0d of 12 cap writes open at the register-port reset", open_at_reset));
+    if (open_at_reset == 0)
+      fail("no cap write was open at a register-port reset");
+
+    // a direct write and a read open at the reset
+    @(csr_tick);
+    csr_fork(1'b1, class_address(2, 0), 7);
+    wait_csr(2);
+    csr_reset_pulse(3);
+    begin
+      logic [31:0] value;
+      csr_read(class_address(2, 0), value);
+      if (value !== 1 && value !== 7)
+        fail($sformatf("CLASS_WEIGHT[2] reads %0d after a write cancelled by reset", value));
+    end
+    @(csr_tick);
+    csr_fork(1'b0, ADDR_STAT_REQUESTS, 0);
+    wait_csr(5);
+    csr_reset_pulse(6);
+    csr_expect(ADDR_ID, id, "read after a cancelled read");
+
+    flood_enable = 0;
+    csr_write(ADDR_CTRL, 0);
+    wait_quiet(100);
+    check_totals("register-port reset");
+    check_sender(1603);
+    check_sender(3);
+    check_sender(11);
+    csr_write(ADDR_CTRL, 1);
+    for (int k = 0; k < 128; k++)
+      send(MSG_RESET, 8 * k + 3, 0);
+    wait_quiet(100);
+    check_totals("register-port reset end");
+    check_served("register-port reset");
+    show_stranded();
+  endtask
+
+  // Class and port token buckets
+  task automatic test_pacing();
+    longint first;
+    longint count;
+    cycle_limit = cycle + 40000;
+    sweep_enable = 1;
+
+    // class 2 at one credit per 16 cycles, burst 1
+    for (int g = 20; g < 24; g++)
+      set_group_class(g, 2);
+    csr_write(class_address(2, 4), 32'h1000);
+    csr_write(class_address(2, 8), 1);
+    log_enable = 1;
+    class_times[2].delete();
+    for (int s = 1280; s < 1536; s++)
+      send(MSG_REQUEST, s, 50);
+    wait_sent();
+    wait_core(4000);
+    check_pacing("class 2 rate 0x1000 burst 1", class_times[2], 1, 32'h1000);
+    count = 0;
+    for (int i = 0; i < class_times[2].size(); i++)
+      if (class_times[2][i] > cycle - 3000)
+        count++;
+    note($sformatf("class 2: %0d grants in the last 3000 cycles", count));
+    // With demand all along, the bucket is the only limit
+    if (count < 3000 * 32'h1000 / 65536 - 8)
+      fail($sformatf("class 2 made %0d grants in 3000 cycles at rate 0x1000", count));
+
+    // a lower burst takes effect at once
+    csr_write(class_address(2, 0), 1);
+    csr_write(class_address(3, 4), 32'h800);
+    csr_write(class_address(3, 8), 12);
+    for (int g = 30; g < 34; g++)
+      set_group_class(g, 3);
+    wait_core(100);
+    class_times[3].delete();
+    for (int s = 1920; s < 2176; s++)
+      send(MSG_REQUEST, s, 40);
+    wait_core(1500);
+    check_pacing("class 3 rate 0x800 burst 12", class_times[3], 12, 32'h800);
+    first = class_times[3].size() != 0 ? class_times[3][0] : cycle;
+    count = 0;
+    for (int i = 0; i < class_times[3].size(); i++)
+      if (class_times[3][i] <= first + 12 + 6)
+        count++;
+    note($sformatf("class 3: %0d grants in the first 19 cycles of demand", count));
+    if (count < 12)
+      fail($sformatf("class 3 burst of 12 gave only %0d grants at the start", count));
+
+    csr_write(class_address(3, 8), 16);
+    csr_write(ADDR_CTRL, 0);
+    for (int s = 1920; s < 2176; s++)
+      send(MSG_RESET, s, 0);
+    wait_sent();
+    wait_core(300);
+    csr_write(class_address(3, 8), 2);
+    csr_write(ADDR_CTRL, 1);
+    class_times[3].delete();
+    for (int s = 1920; s < 2176; s++)
+      send(MSG_REQUEST, s, 40);
+    wait_core(1500);
+    check_pacing("class 3 burst lowered to 2", class_times[3], 2, 32'h800);
+
+    // port bucket at half rate
+    csr_write(ADDR_CTRL, 0);
+    for (int s = 1280; s < 1536; s++)
+      send(MSG_RESET, s, 0);
+    for (int s = 1920; s < 2176; s++)
+      send(MSG_RESET, s, 0);
+    wait_sent();
+    csr_write(ADDR_PORT_RATE, 32'h8000);
+    csr_write(ADDR_PORT_BURST, 4);
+    for (int s = 0; s < 256; s++)
+      send(MSG_REQUEST, s, 20);
+    wait_sent();
+    port_times.delete();
+    csr_write(ADDR_CTRL, 1);
+    wait_core(1500);
+    check_pacing("port rate 0x8000 burst 4", port_times, 4, 32'h8000);
+    count = 0;
+    foreach (port_times[i])
+      if (port_times[i] > cycle - 1000)
+        count++;
+    note($sformatf("port: %0d grants in the last 1000 cycles", count));
+    if (count < 1000 / 2 - 8)
+      fail($sformatf("port made %0d grants in 1000 cycles at rate 0x8000", count));
+    log_enable = 0;
+
+    csr_write(ADDR_CTRL, 0);
+    for (int s = 0; s < 256; s++)
+      send(MSG_RESET, s, 0);
+    wait_sent();
+    csr_write(ADDR_CTRL, 1);
+    wait_quiet(100);
+    check_totals("pacing");
+    check_served("pacing");
+  endtask
+
+  // Long and ragged back-pressure on the grant port
+  task automatic test_backpressure();
+    longint start;
+    cycle_limit = cycle + 40000;
+    sweep_enable = 1;
+    return_mode = RETURN_EACH;
+    return_delay_min = 100;
+    return_delay_max = 300;
+    start = messages_taken[MSG_REQUEST];
+    for (int s = 0; s < 512; s++)
+      send(MSG_REQUEST, s, 40);
+    wait_requests(start, 512);
+    request_gap_percent = 30;
+    wait_core(100);
+
+    ready_mode = READY_LOW;
+    @(core_tick);
+    start = port_grants;
+    wait_core(2000);
+    if (port_grants != start)
+      fail("grant transferred while grant_ready was low");
+    ready_mode = READY_HIGH;
+    @(core_tick);
+    expect_full_rate(500, "after 2000 cycles of back-pressure");
+
+    ready_mode = READY_RANDOM;
+    ready_percent = 50;
+    wait_core(2000);
+    ready_mode = READY_PATTERN;
+    ready_on = 1;
+    ready_off = 7;
+    wait_core(1000);
+    ready_on = 5;
+    ready_off = 300;
+    wait_core(1500);
+    ready_mode = READY_HIGH;
+    @(core_tick);
+    expect_full_rate(300, "after ragged back-pressure");
+
+    csr_write(ADDR_CTRL, 0);
+    wait_quiet(100);
+    check_totals("back-pressure");
+  endtask
+
+  // Allowed credit at 2x, 1x and between, with returns held back
+  task automatic test_overcommit();
+    longint      filtered;
+    longint      allowed;
+    cycle_limit = cycle + 50000;
+    sweep_enable = 0;
+
+    csr_write(ADDR_BDP, 256);
+    wait_core(40);
+    filtered = 0;
+    allowed = allowed_credit(filtered, 256, 32'h4000, 32'h10000);
+    csr_expect(ADDR_FILTERED_DEPTH, 32'(filtered), "FILTERED_DEPTH at depth 0");
+    csr_expect(ADDR_ALLOWED_CREDIT, 32'(allowed), "ALLOWED_CREDIT at 2x");
+
+    // fill to 2x
+    oc_check = 1;
+    oc_base = 0;
+    oc_limit = allowed;
+    oc_grants = 0;
+    oc_returns = 0;
+    oc_worst = 0;
+    for (int s = 0; s < 256; s++)
+      send(MSG_REQUEST, s, 20);
+    poll_total_credit(3000, allowed);
+    wait_quiet(200);
+    csr_expect(ADDR_TOTAL_CREDIT, 32'(allowed), "TOTAL_CREDIT filled at 2x");
+    check_totals("2x");
+
+    // returns open room again
+    return_credit(100);
+    wait_quiet(200);
+    csr_expect(ADDR_TOTAL_CREDIT, 32'(allowed), "TOTAL_CREDIT refilled at 2x");
+
+    // 1x: the limit falls below the credit in flight
+    depth_value = 24'h02_0000;
+    wait_core(600);
+    filtered = filter_settle(filtered, 32'h2_0000, 4);
+    allowed = allowed_credit(filtered, 256, 32'h4000, 32'h10000);
+    csr_expect(ADDR_FILTERED_DEPTH, 32'(filtered), "FILTERED_DEPTH at high depth");
+    csr_expect(ADDR_ALLOWED_CREDIT, 32'(allowed), "ALLOWED_CREDIT at 1x");
+    oc_limit = allowed;
+    oc_base = 512;
+    oc_grants = 0;
+    oc_returns = 0;
+    return_credit(300);
+    wait_quiet(200);
+    csr_expect(ADDR_TOTAL_CREDIT, 32'(allowed), "TOTAL_CREDIT filled at 1x");
+
+    // between the thresholds, where the limit rises again
+    filtered = filter_settle(filtered, 32'hA000, 4);
+    allowed = allowed_credit(filtered, 256, 32'h4000, 32'h10000);
+    oc_base = 256;
+    oc_grants = 0;
+    oc_returns = 0;
+    oc_limit = allowed;
+    depth_value = 24'h00_A000;
+    wait_core(600);
+    csr_expect(ADDR_FILTERED_DEPTH, 32'(filtered), "FILTERED_DEPTH at mid depth");
+    csr_expect(ADDR_ALLOWED_CREDIT, 32'(allowed), "ALLOWED_CREDIT at mid depth");
+    wait_quiet(200);
+    csr_expect(ADDR_TOTAL_CREDIT, 32'(allowed), "TOTAL_CREDIT filled at mid depth");
+
+    // other thresholds and filter shift
+    csr_write(ADDR_FILTER_SHIFT, 2);
+    csr_write(ADDR_DEPTH_LOW, 32'h1000);
+    csr_write(ADDR_DEPTH_HIGH, 32'h3000);
+    depth_value = 24'h00_2345;
+    wait_core(600);
+    filtered = filter_settle(filtered, 32'h2345, 2);
+    allowed = allowed_credit(filtered, 256, 32'h1000, 32'h3000);
+    csr_expect(ADDR_FILTERED_DEPTH, 32'(filtered), "FILTERED_DEPTH with shift 2");
+    csr_expect(ADDR_ALLOWED_CREDIT, 32'(allowed), "ALLOWED_CREDIT with new thresholds");
+    oc_base = 384;
+    oc_grants = 0;
+    oc_returns = 0;
+    oc_limit = allowed;
+    return_credit(100);
+    wait_quiet(200);
+    csr_expect(ADDR_TOTAL_CREDIT, 32'(allowed), "TOTAL_CREDIT filled with new thresholds");
+    note($sformatf("highest credit in flight seen at the port %0d", oc_worst));
+
+    // everything back
+    oc_check = 0;
+    csr_write(ADDR_CTRL, 0);
+    return_credit(100000);
+    wait_quiet(100);
+    check_totals("overcommit");
+  endtask
+
+  // Return up to count credits, one unit per message, from senders that hold them
+  function void return_credit(longint count);
+    longint done;
+    done = 0;
+    for (int s = 0; s < NUM_SENDERS && done < count; s++)
+      while (remote_unreturned[s] > 0 && done < count) begin
+        send(MSG_RETURN, s, 1);
+        remote_unreturned[s]--;
+        done++;
+      end
+  endfunction
+
+  // Reads of TOTAL_CREDIT while the credit in flight rises
+  task automatic poll_total_credit(longint cycles, longint limit);
+    logic [31:0] value;
+    longint      stop;
+    stop = cycle + cycles;
+    while (cycle < stop) begin
+      csr_read(ADDR_TOTAL_CREDIT, value);
+      if (value > limit)
+        fail($sformatf("TOTAL_CREDIT %0d above the allowed %0d", value, limit));
+    end
+  endtask
+
+  // RUN
+  task automatic finish_run();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL [%s] %0d errors", test_name, errors);
+    $finish;
+  endtask
+
+  initial begin
+    // inputs and bench state, explicitly, so that no start value matters
+    rst_core_n = 1'b0;
+    rst_csr_n = 1'b0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+    req_valid = 1'b0;
+    req_data = '0;
+    grant_ready = 1'b0;
+    rxbuf_depth = '0;
+    csr_req = 1'b0;
+    csr_we = 1'b0;
+    csr_addr = '0;
+    csr_wdata = '0;
+    errors = 0;
+    max_errors = 40;
+    void'($value$plusargs("max_errors=%d", max_errors));
+    cycle = 0;
+    cycle_limit = 20000;
+    reset_edges = 0;
+    release_edges = 0;
+    core_judging = 0;
+    core_release_time = 0;
+    grant_stalled = 0;
+    grant_stalled_data = '0;
+    ring_count = 0;
+    request_pause = 0;
+    request_gap_percent = 0;
+    flood_enable = 0;
+    for (int i = 0; i < 4; i++)
+      messages_taken[i] = 0;
+    return_mode = RETURN_NONE;
+    return_delay_min = 1;
+    return_delay_max = 1;
+    packet_size = 1;
+    ready_mode = READY_HIGH;
+    ready_percent = 100;
+    ready_on = 1;
+    ready_off = 0;
+    depth_mode = 0;
+    depth_value = '0;
+    port_grants = 0;
+    last_port_grant = 0;
+    for (int s = 0; s < NUM_SENDERS; s++) begin
+      packet_count[s] = 0;
+      remote_unreturned[s] = 0;
+      sender_grants[s] = 0;
+      last_grant[s] = 0;
+    end
+    for (int c = 0; c < MAX_CLASSES; c++)
+      class_count[c] = 0;
+    log_enable = 0;
+    lone_sender = -1;
+    lone_max_gap = 0;
+    lone_min_gap = 0;
+    watch_sender = -1;
+    watch_limit = 0;
+    watch_since = 0;
+    watch_worst = 0;
+    sweep_enable = 0;
+    oc_check = 0;
+    oc_base = 0;
+    oc_limit = 0;
+    oc_grants = 0;
+    oc_returns = 0;
+    oc_worst = 0;
+    change_count = 0;
+    change_cap = 0;
+    changes = 0;
+    csr_reset_edges = 0;
+    csr_release_edges = 0;
+    csr_judging = 0;
+    csr_abort = 0;
+    ack_previous = 0;
+    rdata_previous = '0;
+    fork_done = 0;
+    fork_value = '0;
+    fork_busy = 0;
+    fork_write = 0;
+    fork_address = '0;
+    fork_data = '0;
+    access_acked = 0;
+    num_classes = 8;
+    model = new(MAX_CLASSES);
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    start_up();
+    case (test_name)
+      "workload":     test_workload();
+      "lone":         test_lone();
+      "hotspot":      test_hotspot();
+      "incast":       test_incast();
+      "caplimit":     test_caplimit();
+      "remap":        test_remap();
+      "core_reset":   test_core_reset();
+      "returns":      test_returns();
+      "csr_reset":    test_csr_reset();
+      "pacing":       test_pacing();
+      "backpressure": test_backpressure();
+      "overcommit":   test_overcommit();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    note($sformatf("%0d grants, %0d messages", port_grants,
+                   messages_taken[0] + messages_taken[1] + messages_taken[2] + messages_taken[3]));
+    finish_run();
+  end
+
+endmodule
