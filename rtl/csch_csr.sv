@@ -399,11 +399,17 @@ module csch_csr
     .gclk        (group_clk)
   );
 
+  // Decode the group rather than write a variable part-select. Yosys emits
+  // that write as a select with a negative base, which Verilator misplaces.
   always_ff @(posedge group_clk) begin
-    if (rst)
+    if (rst) begin
       group_class <= '0;
-    else
-      group_class[group_index*CLASS_W +: CLASS_W] <= access_wdata[CLASS_W-1:0];
+    end else begin
+      for (int g = 0; g < NUM_GROUPS; g++) begin
+        if (group_index == 6'(g))
+          group_class[g*CLASS_W +: CLASS_W] <= access_wdata[CLASS_W-1:0];
+      end
+    end
     class_map_group <= group_index;
     class_map_class <= access_wdata[CLASS_W-1:0];
   end

@@ -87,3 +87,8 @@ input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+# MUTANTS
+[[mutants.keep]]
+module = "csch_clock_gate"
+reason = "the kit's clock-gate cell; its latch is simulated as the cell, not as mutated logic"
