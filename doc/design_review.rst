@@ -40,7 +40,7 @@ testbench run (``+test=NAME``) or flow run that covers it.
      - serious
      - The bitmap write of the previous edge is bypassed into the G1 row, and
        a set of active[g] wins over a clear.
-     - ``incast`` (set in the pick cycle)
+     - ``lone`` (set in the pick cycle of its row)
    * - R4
      - ECO revision: a request takes the bank port from a grant read, and the
        grant's state is computed from the wrong word.
@@ -63,7 +63,7 @@ testbench run (``+test=NAME``) or flow run that covers it.
      - serious
      - The summary is the AND of one active bit and a registered one-hot
        class table, so a table write moves the group in the next cycle.
-     - ``weights`` (remap in traffic)
+     - ``remap``
    * - R7
      - A credit return after a core reset, or a duplicated one, wraps the
        sender's credit in flight and the block total, and the port stops.
@@ -71,7 +71,7 @@ testbench run (``+test=NAME``) or flow run that covers it.
      - Returns are clamped at the sender's credit in flight, the clamped
        amount leaves the block total and ``STAT_CLAMPED`` counts them. A
        sender reset releases its credit in flight.
-     - ``returns``
+     - ``returns``, ``core_reset``
    * - R8
      - A CSR reset alone during a slow indirect write. The late acknowledge
        of the write completes the next access with stale data.
@@ -79,13 +79,13 @@ testbench run (``+test=NAME``) or flow run that covers it.
      - The core cancels an access whose request level falls before it is
        acknowledged, and a new access starts only after the old handshake
        has closed.
-     - ``csrreset``
+     - ``csr_reset``
    * - R9
      - Tokens charged at G5 but tested at G0 let five grants leave on one
        token.
      - moderate
      - Tokens are charged at G0 and returned at G5 if the grant is not made.
-     - ``weights`` (pacing)
+     - ``pacing``
    * - R10
      - 14 um bank channels hold about 640 um2 of cells each at 76% density.
      - moderate
@@ -99,7 +99,7 @@ testbench run (``+test=NAME``) or flow run that covers it.
      - serious
      - G1 reserves a sender that only the bank mask blocks. Other choices
        avoid its bank until it is chosen or found not eligible.
-     - ``bankmask``
+     - ``hotspot`` (the seven senders above)
    * - S2
      - ECO revision, only sender 0 eligible, returns for bank 0 every cycle.
        Each lost read adds 6 cycles to the re-grant gap (12 against 7), and
@@ -126,7 +126,7 @@ testbench run (``+test=NAME``) or flow run that covers it.
      - serious
      - One 6-bit pointer per row, with its update forwarded when one row is
        picked in consecutive cycles.
-     - ``workload`` (grants per sender)
+     - ``workload`` (every sender drained to zero)
    * - S5
      - A core reset alone while a read's acknowledge is crossing to
        ``clk_csr``. The core clears its acknowledge and read data, and the
@@ -136,4 +136,4 @@ testbench run (``+test=NAME``) or flow run that covers it.
        of the core reset, and the acknowledge falls only after the request
        level. An access acknowledged before a core reset completes with its
        data.
-     - ``corereset``
+     - ``core_reset`` (a read open across the reset)

@@ -285,6 +285,47 @@ Every register bank that loads under one enable is behind a clock gate
 are eight scan chains, seven on ``clk_core`` and one on ``clk_csr``, so no
 chain crosses a clock domain.
 
+Floorplan
+---------
+
+The outline is a 3:2 rectangle sized at the floorplan stage from the netlist
+after the scan swap: 7,614 um2 of standard cells and 11,985 um2 of macros at
+the starting utilisation of 52%, divided by 0.94 for the keep-out, give a core
+of about 40,100 um2. With the 2.16 um margin on each side, the die is
+252.72 x 168.48 um and the core 248.40 x 164.16 um.
+
+- The keep-out in the north-east corner is a scaled copy of the outline,
+  61.88 x 41.31 um, which is 6.0% of the die. It carries a placement
+  blockage and routing obstructions on M1 to M4, and no row reaches into it.
+- The eight banks stand in one row, 84 um tall, as four pairs. In each pair
+  the west bank is MY and the east bank R0, so both pin edges face a shared
+  channel. The row spans 213.76 um, which leaves 4 x 20.0 um of channel
+  beside 8 x 16.72 um of macro. The intake sits west of the row and the
+  pacer east of it, below the keep-out.
+- A channel holds the two bank units of its pair, about 990 um2 of cells
+  after synthesis, in 20 x 84 um less the 2 um halos (1,344 um2), so it is
+  filled to about 74% and spills over the row ends. The north band takes the
+  scheduler, the registers and the spill.
+- The request FIFO, the bitmap and the output queue stand in the north band,
+  flush with the north edge: the FIFO at 30% of the core width, the bitmap at
+  the centre (MY, pins facing the scheduler) and the output queue 12 um west
+  of the keep-out.
+- Pins follow the data flow: requests on the west edge beside the intake,
+  grants on the east edge beside the pacer, the depth, clock, reset and scan
+  ports on the south edge, the register port on the north edge. The order is
+  committed in flow/csch.pins.
+- Signals route on M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps
+  across the core and over the macros (whose supply pins are on M4), and an
+  M7 to M9 mesh. The block's supply pins are its M9 straps.
+
+IR budget
+~~~~~~~~~
+
+The specification allows 3% static drop per rail, 18.9 mV at 0.63 V. The
+block is flat, so the whole budget is the block's, and the top's own grid
+drop comes on top of it at chip level. The macros add 38 mW for the analysis
+(4 mW for each bank and 2 mW for each register file).
+
 Budgets
 -------
 

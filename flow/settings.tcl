@@ -1,0 +1,102 @@
+# DESIGN
+set design csch
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/csch"}]
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+
+# KIT
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set site asap7sc7p5t
+
+# The first flavour gives the flops, tie cells and buffers. Kit tags are L, R and SL.
+set vt_list [expr {[info exists ::env(VT_LIST)] ? $::env(VT_LIST) : "L R SL"}]
+set primary_vt [lindex $vt_list 0]
+
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach vt $vt_list {
+  lappend cell_lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+
+# MACROS
+set macro_masters {fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64}
+set macro_lefs {}
+set macro_libs {}
+foreach master $macro_masters {
+  lappend macro_lefs $platform/lef/$master.lef
+  lappend macro_libs $lib_dir/$master.lib
+}
+
+# LIBERTY BY CORNER
+# Standard cells come first, because the first library read sets the SDC units (ps, fF).
+proc corner_libs {corner} {
+  global lib_dir vt_list macro_libs
+  set dates {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120}
+  set libs {}
+  foreach vt $vt_list {
+    set flavour [dict get {L LVT R RVT SL SLVT} $vt]
+    dict for {group date} $dates {
+      lappend libs $lib_dir/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_${date}.lib.gz
+    }
+    lappend libs $lib_dir/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
+  }
+  return [concat $libs $macro_libs]
+}
+set slow_libs [corner_libs SS]
+
+# Timing sessions read the slow corner. The kit's Liberty gives output pins timing groups,
+# which OpenSTA warns about once per cell (STA-1212).
+proc read_libraries {} {
+  global slow_libs
+  suppress_message STA 1212
+  foreach lib $slow_libs {
+    read_liberty $lib
+  }
+}
+
+# Reads an SDC and stops at any object query in it that matches nothing.
+proc read_constraints {file} {
+  set commands {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  foreach command $commands {
+    rename ::$command ::unchecked_$command
+    proc ::$command {args} [string map [list COMMAND $command] {
+      set found [::unchecked_COMMAND {*}$args]
+      if {![llength $found]} {
+        error "COMMAND $args matches nothing"
+      }
+      return $found
+    }]
+  }
+  set failed [catch {read_sdc $file} message]
+  foreach command $commands {
+    rename ::$command {}
+    rename ::unchecked_$command ::$command
+  }
+  if {$failed} {
+    error "$file: $message"
+  }
+}
+
+# SYNTHESIS
+# Synthesis maps flops only to DFFHQN, which has a scan twin. Scan flops come from the scan swap,
+# clock gates from the RTL, and the x1p and xp cells crowd the lower layers.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASR* DHL* DLL*}
+set tie_high "TIEHIx1_ASAP7_75t_$primary_vt H"
+set tie_low "TIELOx1_ASAP7_75t_$primary_vt L"
+set buffer_cell BUFx2_ASAP7_75t_$primary_vt
+
+# FLOORPLAN
+set start_utilisation 0.52
+set keepout_share 0.06
+set bank_channel 20.0
+set macro_halo 2.0
+set tap_cell TAPCELL_ASAP7_75t_$primary_vt
+set tap_distance 25
+set pin_file flow/csch.pins
+
+# ROUTING LAYERS
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# PLACEMENT
+set place_density 0.62
