@@ -1,6 +1,3 @@
-# Draws the block as an SVG and converts it to PNG. Registers are coloured by unit, because the
-# gates lose their unit names in synthesis. A heat map, given as {x0 y0 x1 y1 value} in um with
-# value 1 at full use, takes the place of the cells.
 proc write_picture {png title {heat {}}} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
@@ -20,7 +17,8 @@ proc write_picture {png title {heat {}}} {
     $margin [expr {$margin + 30}] $scale $scale [expr {-$height}]]
   puts $svg [format {<rect width="%g" height="%g" fill="#f4f4f4" stroke="black" stroke-width="0.3"/>} $width $height]
 
-  # cells, left out under a heat map
+  # Cells are left out under a heat map. Only registers show their unit, because the gates lose
+  # their unit names in synthesis.
   foreach inst [expr {[llength $heat] ? {} : [$block getInsts]}] {
     set master [$inst getMaster]
     if {[$master isBlock] || ![$inst isPlaced]} {
@@ -42,7 +40,7 @@ proc write_picture {png title {heat {}}} {
       [ord::dbu_to_microns [$box getDX]] [ord::dbu_to_microns [$box getDY]] $colour]
   }
 
-  # heat map
+  # heat map, {x0 y0 x1 y1 value} in um with 1 at full use
   foreach bin $heat {
     lassign $bin x0 y0 x1 y1 value
     set value [expr {min($value, 1.2) / 1.2}]
