@@ -891,12 +891,52 @@ module csch_tb;
         fail($sformatf("senders 640 and 664 not served at offset %0d", offset));
     end
 
+    // the last two eligible senders of a row, one granted out
+    for (int i = 0; i < 5; i++) begin
+      int pair_columns[5][2] = '{'{32, 34}, '{33, 35}, '{32, 35}, '{0, 63}, '{17, 46}};
+      int first;
+      int second;
+      first = 64 * (20 + i) + pair_columns[i][0];
+      second = 64 * (20 + i) + pair_columns[i][1];
+      csr_write(ADDR_CTRL, 0);
+      send(MSG_REQUEST, first, 1);
+      send(MSG_REQUEST, second, 1);
+      for (int s = 2560; s < 2624; s++)
+        send(MSG_REQUEST, s, 2);
+      wait_sent();
+      wait_core(60);
+      csr_write(ADDR_CTRL, 1);
+      for (int k = 0; k < 1000 && (sender_grants[first] == 0 || sender_grants[second] == 0); k++)
+        @(core_tick);
+      if (sender_grants[first] == 0 || sender_grants[second] == 0)
+        fail($sformatf("senders %0d and %0d of one row: %0d and %0d grants for one unit each",
+                       first, second, sender_grants[first], sender_grants[second]));
+    end
+
+    // own caps reached and opened again by returns, one sender per bank
+    return_mode = RETURN_EACH;
+    return_delay_min = 20;
+    return_delay_max = 60;
+    for (int s = 2056; s < 2064; s++) begin
+      set_sender_cap(s, 3);
+      send(MSG_REQUEST, s, 24);
+    end
+    for (int s = 2056; s < 2064; s++) begin
+      for (int k = 0; k < 3000 && sender_grants[s] < 24; k++)
+        @(core_tick);
+      if (sender_grants[s] < 24)
+        fail($sformatf("sender %0d with cap 3: %0d of 24 grants", s, sender_grants[s]));
+    end
+    return_mode = RETURN_NONE;
+
     wait_quiet(100);
     check_totals("lone");
     check_served("lone");
     check_sender(576);
     check_sender(600);
     check_sender(640);
+    check_sender(2057);
+    check_sender(2060);
   endtask
 
   // All eligible senders in one bank, then the bank-mask case
@@ -904,6 +944,8 @@ module csch_tb;
     longint start;
     longint start_cycle;
     int     bank_mask_senders[$] = '{0, 8, 16, 64, 130, 138, 146};
+    int     alias_high[$] = '{2048, 2056, 2064, 2072};
+    int     alias_low[$] = '{0, 8, 16, 24};
     cycle_limit = cycle + 40000;
     sweep_enable = 1;
     return_mode = RETURN_EACH;
@@ -960,17 +1002,73 @@ module csch_tb;
     check_totals("bank mask");
     check_served("bank mask");
     check_sender(64);
+
+    // words 128 apart in bank 0
+    // Grants and returns on words 128 and 129 keep the write buffer busy while
+    // requests for words 0 and 1 read the bank, so a wrong address compare in
+    // the forwarding would merge one word's state into the other.
+    return_mode = RETURN_EACH;
+    return_delay_min = 4;
+    return_delay_max = 12;
+    for (int round = 0; round < 2; round++) begin
+      foreach (alias_high[i])
+        send(MSG_REQUEST, round == 0 ? alias_high[i] : alias_low[i], 400);
+      wait_core(50);
+      for (int k = 0; k < 400; k++) begin
+        send(MSG_REQUEST, round == 0 ? alias_low[k % 4] : alias_high[k % 4], 1);
+        if (k % 8 == 0)
+          wait_core(3);
+      end
+      wait_sent();
+    end
+    csr_write(ADDR_CTRL, 0);
+    wait_returns();
+    foreach (alias_high[i])
+      send(MSG_RESET, alias_high[i], 0);
+    foreach (alias_low[i])
+      send(MSG_RESET, alias_low[i], 0);
+    wait_sent();
+    csr_write(ADDR_CTRL, 1);
+    wait_quiet(200);
+    check_totals("bank 0 words 128 apart");
+    foreach (alias_high[i])
+      check_sender(alias_high[i]);
+    foreach (alias_low[i])
+      check_sender(alias_low[i]);
   endtask
 
   // One group at full rate, then a one-group class against a wide one
   task automatic test_incast();
     longint start[MAX_CLASSES];
+    longint start_grants[64];
+    longint first_grant;
+    longint least;
+    longint most;
     cycle_limit = cycle + 40000;
     sweep_enable = 1;
 
     for (int s = 448; s < 512; s++)
+      start_grants[s - 448] = sender_grants[s];
+    first_grant = port_grants;
+    for (int s = 448; s < 512; s++)
       send(MSG_REQUEST, s, 40);
-    wait_sent();
+    wait_port_grants(first_grant + 640, 3000, "one-group incast");
+
+    // every sender of the row near its share of the first 640 grants
+    least = 640;
+    most = 0;
+    for (int s = 448; s < 512; s++) begin
+      longint share;
+      share = sender_grants[s] - start_grants[s - 448];
+      if (share < least)
+        least = share;
+      if (share > most)
+        most = share;
+    end
+    note($sformatf("one-group incast: %0d to %0d grants per sender in the first 640", least, most));
+    if (least < 4 || most > 20)
+      fail($sformatf("one-group incast: %0d to %0d grants per sender in the first 640, expected about 10",
+                     least, most));
     wait_core(200);
     expect_full_rate(1000, "one-group incast");
     csr_write(ADDR_CTRL, 0);
@@ -1330,6 +1428,17 @@ module csch_tb;
     wait_sent();
     wait_core(100);
     expect_full_rate(600, "after returns");
+
+    // full rate while the eligible senders of bank 5 are reset one by one
+    for (int k = 0; k < 32; k++)
+      schedule(message(MSG_RESET, 645 + 8 * k, 0), 20 * k + 1);
+    begin
+      longint grants;
+      measure(800, grants);
+      note($sformatf("sender resets in bank 5: %0d grants in 800 cycles", grants));
+      if (grants < 792)
+        fail($sformatf("sender resets in bank 5: %0d grants in 800 cycles, expected about one per cycle", grants));
+    end
     csr_write(ADDR_CTRL, 0);
     wait_quiet(100);
     check_totals("returns");
@@ -1416,6 +1525,17 @@ module csch_tb;
     csr_write(group_address(17), num_classes);
     csr_write(group_address(17), 32'hF);
     csr_expect(group_address(17), num_classes - 1, "GROUP_CLASS after a class out of range");
+
+    // rate and burst writes leave the weight of their class
+    for (int c = 0; c < num_classes; c++) begin
+      logic [31:0] weight;
+      csr_read(class_address(c, 0), weight);
+      csr_write(class_address(c, 4), 32'h1_0007);
+      csr_write(class_address(c, 8), 9);
+      csr_expect(class_address(c, 0), weight, $sformatf("CLASS_WEIGHT[%0d] after rate and burst writes", c));
+      csr_write(class_address(c, 4), 32'h1_0000);
+      csr_write(class_address(c, 8), 16);
+    end
 
     // low address bits
     csr_write(16'h000E, 77);
@@ -1630,6 +1750,36 @@ module csch_tb;
     wait_quiet(100);
     check_totals("pacing");
     check_served("pacing");
+
+    // class 2 paced while class 0 keeps bank 0 busy, so many of its picks drop
+    csr_write(ADDR_PORT_RATE, 32'h10000);
+    csr_write(ADDR_PORT_BURST, 16);
+    csr_write(class_address(2, 8), 4);
+    for (int k = 0; k < 32; k++) begin
+      send(MSG_REQUEST, 8 * k, 200);
+      send(MSG_REQUEST, 1280 + 8 * k, 200);
+    end
+    wait_sent();
+    wait_core(300);
+    log_enable = 1;
+    class_times[2].delete();
+    wait_core(3000);
+    log_enable = 0;
+    check_pacing("class 2 against a busy bank", class_times[2], 4, 32'h1000);
+    note($sformatf("class 2 against a busy bank: %0d grants in 3000 cycles", class_times[2].size()));
+    if (class_times[2].size() < 3000 * 32'h1000 / 65536 - 8)
+      fail($sformatf("class 2 made %0d grants in 3000 cycles at rate 0x1000 against a busy bank",
+                     class_times[2].size()));
+    csr_write(ADDR_CTRL, 0);
+    for (int k = 0; k < 32; k++) begin
+      send(MSG_RESET, 8 * k, 0);
+      send(MSG_RESET, 1280 + 8 * k, 0);
+    end
+    wait_sent();
+    csr_write(ADDR_CTRL, 1);
+    wait_quiet(100);
+    check_totals("pacing against a busy bank");
+    check_served("pacing against a busy bank");
   endtask
 
   // Long and ragged back-pressure on the grant port

@@ -16,13 +16,13 @@ gives the state at the last placement run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1,205 ps, 36 ps setup and 8 ps hold uncertainty, 5% OCV | placed WNS +6.8 ps, TNS 0 (ideal clock, estimated wires, SS) | place_1 |
+| Core clock | 1,205 ps, 36 ps setup and 8 ps hold uncertainty, 5% OCV | placed WNS +45.5 ps, TNS 0, hold +32.5 ps (ideal clock, placement parasitics, SS) | place_1 |
 | Sustained throughput | 1,000 grants per 1,000 cycles | 1,000 (`FIGURE grants_per_kcycle`) | bench, workload |
 | Lone sender re-grant | at most 7 cycles | 6 cycles | bench, lone |
-| Cells | about 45,000 | 55,882 synthesised, 53,211 placed | place_1 |
+| Cells | about 45,000 | 55,607 synthesised, 52,808 placed | place_1 |
 | `NUM_CLASSES` | 4 to 12, planned 8 | 4 | synth_classes |
-| Starting utilisation | 52% | 48.2% after placement (51.4% of outline less keep-out at the floorplan) | place_1 |
-| SLVT share | at most 25% of cells | 13.0% | place_1 |
+| Starting utilisation | 52% | outline sized at 52%, 48.1% of the core after placement | place_1 |
+| SLVT share | at most 25% of cells | 15.4% | place_1 |
 | Global-route overflow | none | 0 | place_1 |
 | RTL coverage | 90% of lines and branches | 98.9% lines, 98.5% branches | bench |
 | Static IR drop | at most 3% per rail | not measured yet | |
