@@ -44,6 +44,11 @@ Units
        the core domain.
      - north-west
 
+The class count ``NUM_CLASSES`` is 4. The requirements accept 4 to 12 after
+trial synthesis, and 4 comes nearest the estimate of about 45,000 placed cells
+(the trial synthesis record gives the counts). The interface and the RTL work
+for any count from 4 to 12, and the testbench reads it from ``ID``.
+
 Every memory, clock gate and synchroniser sits behind a wrapper:
 ``csch_sram_256x128``, ``csch_regfile_64x64``, ``csch_regfile_128x64``,
 ``csch_clock_gate``, ``csch_sync`` and ``csch_reset_sync``.
@@ -329,9 +334,11 @@ drop comes on top of it at chip level. The macros add 38 mW for the analysis
 Budgets
 -------
 
-- G0 loop: the AND of active and class bits, eight 64-bit round-robin
-  arbiters, the class choice, the index multiplexer and the pointer update,
-  in 1,205 ps less 36 ps of uncertainty and the 5% derate.
+- G0 loop: the AND of active and class bits, one 64-bit round-robin arbiter
+  per class, the class choice, the index multiplexer and the pointer update,
+  in 1,205 ps less 36 ps of uncertainty and the 5% derate. The arbiters are
+  prefix searches from the pointer, about 20 cells deep, and an unplaced
+  timing of the unit gave 340 to 380 ps of slack.
 - G1: 227 ps register-file read plus its 10% derate, the write bypass, the
   masks, the row pointer read, a 64-bit round-robin pick and the command to
   the farthest bank channel.

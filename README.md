@@ -65,5 +65,18 @@ input's content changes. `THREADS` (default 8) pins the thread count.
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its reason. Clock tree, routing,
-GDS, the full sign-off run and the ECO revision are not built yet.
+Every miss stands in `signoff/pending` with its reason. Today that is the
+mutant check, whose all-modules draw catches 25 of 30 against 26 needed
+(`runs/mutants_1.rst`). Clock tree, routing, GDS, the full sign-off run, IR
+drop, the scan shift simulation in the flow and the ECO revision are not
+built yet. `make test` takes about 26 minutes on 8 threads, above the 20 that
+CI aims at, most of it in synthesis, placement and the mutant runs.
+
+The run names in the table are records under `runs/`. place_1 ran on commit
+97a2b37, and the bench figures come from the sign-off runs of the RTL and
+bench that `runs/mutants_1.rst` describes.
+
+Note that the group-class table in the register block is written through a
+decoded loop rather than a variable part-select. Yosys writes the part-select
+as a select with a negative base, which Verilator places at bit 0, and the
+mutant check simulates that netlist.
