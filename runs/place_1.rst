@@ -59,6 +59,9 @@ versions read between -7.6 and +13.5 ps, one of them with a path from
 ``default_cap`` out to all eight banks. We did not isolate which change moved
 the figure.
 
+The two pictures are generated files: flow/picture.tcl draws the placement
+and flow/congestion.tcl the global-route use, both from the placed database.
+
 .. image:: place_1/layout.png
 
 .. image:: place_1/congestion.png
