@@ -9,6 +9,11 @@ per-row pointers), the bank choice (a reservation) and the register-port
 crossing. Each row names the failing case, its severity, the fix, and the
 testbench run (``+test=NAME``) or flow run that covers it.
 
+The fixes for S1 to S5, the ``listed`` bit of the sender state and the rule
+that ends a reservation when it alone empties another row's choice came
+after the second review and have not had an independent review of their own
+yet. The random unit run of the scheduler found the need for that last rule.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 9 30 23
