@@ -41,6 +41,9 @@ Survivors and tests
        checks
      - 25 of 30
      - 18 of 20
+   * - a sender granted beside resets of the word 128 away
+     - 26 of 30
+     - 18 of 20
 
 The new checks each failed on their mutant first: a drop returning its unit
 to the wrong class (pacing), in-row fairness over 640 grants of one row
@@ -62,14 +65,14 @@ The remaining survivors:
   starts from random states and covers it there.
 - Row 49's pointer reset going to row 33 changes only the order of picks
   within row 49 after a reset, which the interface leaves free.
-- Bank 0's write-buffer address bit 7 stuck at 0 in the forwarding compare
-  needs a grant read of one word while the buffer still holds the write of a
-  request to the word 128 apart, which happens only when the grant read comes
-  exactly two cycles after that request's read. The hotspot run now drives
-  words 0, 1, 128 and 129 of bank 0 in both roles (a directed check of
-  forwarding between aliased words, which passes), and the mutant still
-  survives. A test aimed at that two-cycle spacing is the next step.
+Bank 0's write-buffer address bit 7 stuck at 0 in the forwarding compare
+survived the first two rounds. It needs a grant read of one word while the
+buffer still holds the write of a request to the word 128 apart, which
+happens only when the grant read comes two cycles after that request's read.
+A first test drove words 0, 1, 128 and 129 of bank 0 with mixed grants and
+requests and did not reach it. The hotspot run now also grants one sender
+continuously while the word 128 away takes a stream of sender resets, in
+both directions, and that catches it.
 
-The all-modules draw stays one short of its bar (25 of 30, run on the
-landed bench), and the row in signoff/pending carries the figure. The control
-draw passes with 18 of 20.
+With that the check passes: 26 of 30 over all modules and 18 of 20 in
+control logic, on the landed bench.

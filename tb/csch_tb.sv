@@ -946,7 +946,7 @@ module csch_tb;
     int     bank_mask_senders[$] = '{0, 8, 16, 64, 130, 138, 146};
     int     alias_high[$] = '{2048, 2056, 2064, 2072};
     int     alias_low[$] = '{0, 8, 16, 24};
-    cycle_limit = cycle + 40000;
+    cycle_limit = cycle + 60000;
     sweep_enable = 1;
     return_mode = RETURN_EACH;
     return_delay_min = 40;
@@ -1035,6 +1035,30 @@ module csch_tb;
       check_sender(alias_high[i]);
     foreach (alias_low[i])
       check_sender(alias_low[i]);
+
+    // one sender granted while its alias word takes sender resets
+    // A reset rewrites the word 128 away, so some grant reads find that
+    // write still buffered and must not take it for their own word.
+    return_delay_min = 20;
+    return_delay_max = 40;
+    for (int round = 0; round < 2; round++) begin
+      int granted;
+      int other;
+      granted = round == 0 ? 16 : 2064;
+      other = round == 0 ? 2064 : 16;
+      send(MSG_REQUEST, granted, 300);
+      wait_core(20);
+      for (int k = 0; k < 600; k++) begin
+        send(MSG_RESET, other, 0);
+        if (k % 5 == 0)
+          wait_core(1 + k % 3);
+      end
+      wait_sent();
+      wait_quiet(200);
+      check_sender(granted);
+      check_sender(other);
+    end
+    check_totals("grant beside alias resets");
   endtask
 
   // One group at full rate, then a one-group class against a wide one

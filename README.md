@@ -25,6 +25,7 @@ gives the state at the last placement run.
 | SLVT share | at most 25% of cells | 15.4% | place_1 |
 | Global-route overflow | none | 0 | place_1 |
 | RTL coverage | 90% of lines and branches | 98.9% lines, 98.5% branches | bench |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | mutants_1 |
 | Static IR drop | at most 3% per rail | not measured yet | |
 | Hold at SS and FF, routed timing, DRC, LVS | clean | not run yet | |
 
@@ -65,11 +66,11 @@ input's content changes. `THREADS` (default 8) pins the thread count.
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its reason. Today that is the
-mutant check, whose all-modules draw catches 25 of 30 against 26 needed
-(`runs/mutants_1.rst`). Clock tree, routing, GDS, the full sign-off run, IR
-drop, the scan shift simulation in the flow and the ECO revision are not
-built yet. `make test` takes about 26 minutes on 8 threads, above the 20 that
+A miss of a check that CI runs stands in `signoff/pending` with its reason,
+and today there is none: the mutant check catches 26 of 30 over all modules
+and 18 of 20 in control logic (`runs/mutants_1.rst`). Clock tree, routing,
+GDS, the full sign-off run, IR drop, the scan shift simulation in the flow and
+the ECO revision are not built yet, so most sign-off checks have not run. `make test` takes about 26 minutes on 8 threads, above the 20 that
 CI aims at, most of it in synthesis, placement and the mutant runs.
 
 The run names in the table are records under `runs/`. place_1 ran on commit
