@@ -37,7 +37,7 @@ not produce the figure.
      - \-
      - 7,407
    * - :doc:`mutants_1`
-     - 3eef8ef
+     - 3eef8ef to b091db7
      - RTL
      - \-
      - \-
