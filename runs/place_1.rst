@@ -70,6 +70,30 @@ The densest bins are the bank channels and the band just north of the bank
 row, where the bank units spill out of their channels and the scheduler's
 commands fan out to all eight banks. Nothing overflows.
 
+Scan shift
+----------
+
+The shift simulation (tests/scan_shift/run.tcl) on this database first failed
+to compile:
+
+::
+
+    scan_shift_tb.sv:11: vvp.tgt error: uwire "scan_out" must have a single
+    driver, found (2).
+
+Synthesis had shared one tie-low net, named ``scan_out[0]`` after the port,
+with constant pins of a register file. Stitching moved the port to the end of
+chain 0 and left that net, still named after the port, on its tie cell, so
+the written netlist gave ``scan_out[0]`` two drivers. The database itself was
+connected correctly, which is why the floorplan check passed. The stitch
+script now renames such a net. After rebuilding the same inputs with the fix
+(the timing and congestion figures above came out unchanged), the shift
+simulation passed on all eight chains::
+
+    chain 6: 1191 flops, 257 bits checked
+    chain 7: 85 flops, 1363 bits checked
+    SCAN SHIFT PASS
+
 Not checked
 -----------
 

@@ -265,9 +265,15 @@ proc scan_stitch::run {chain_file} {
       }
     }
 
+    # Synthesis can share the port's tie net with other constant pins. That net
+    # keeps its loads, so it is renamed, or a netlist written later would give
+    # the port bit two drivers.
     set old [$out_port getNet]
     $out_port disconnect
     if {$old ne "NULL"} {
+      if {[$old getName] eq [$out_port getName]} {
+        $old rename "scan_out_${index}_tie"
+      }
       lappend old_nets $old
     }
     $out_port connect $link

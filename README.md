@@ -69,9 +69,12 @@ input's content changes. `THREADS` (default 8) pins the thread count.
 A miss of a check that CI runs stands in `signoff/pending` with its reason,
 and today there is none: the mutant check catches 26 of 30 over all modules
 and 18 of 20 in control logic (`runs/mutants_1.rst`). Clock tree, routing,
-GDS, the full sign-off run, IR drop, the scan shift simulation in the flow and
-the ECO revision are not built yet, so most sign-off checks have not run. `make test` takes about 26 minutes on 8 threads, above the 20 that
-CI aims at, most of it in synthesis, placement and the mutant runs.
+GDS, the full sign-off run, IR drop and the ECO revision are not built yet,
+so most sign-off checks have not run.
+
+`make test` takes about 23 minutes on 8 threads, above the 20 that CI aims
+at, most of it in synthesis, placement and the mutant runs. The scan shift
+simulation (`tests/scan_shift/run.tcl`, about 5 minutes) is not part of it.
 
 The run names in the table are records under `runs/`. place_1 ran on commit
 97a2b37, and the bench figures come from the sign-off runs of the RTL and
