@@ -15,14 +15,20 @@ export RTL_FILES
 YOSYS_VERSION := $(shell yosys -V)
 OPENROAD_VERSION := $(shell openroad -version 2>/dev/null | head -1)
 SCAN_SCRIPTS := $(wildcard flow/scan/*.tcl)
+KLAYOUT_VERSION := $(shell klayout -v 2>/dev/null)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn place ci-flow early test clean-flow FORCE
+.PHONY: synth floorplan pdn place cts grt route final views ci-flow early four-state four-state-negative targets scan-shift signoff test clean-flow FORCE
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn: $(BUILD_DIR)/3_pdn.odb
 place: $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/4_place_congestion.png
+cts: $(BUILD_DIR)/5_cts.odb
+grt: $(BUILD_DIR)/6_1_grt.odb
+route: $(BUILD_DIR)/6_2_route.odb
+final: $(BUILD_DIR)/6_final.odb
+views: $(BUILD_DIR)/views/csch_slow.lib $(BUILD_DIR)/views/csch_fast.lib $(BUILD_DIR)/views/csch.lef
 
 # STAGE INPUTS
 # Each stage keeps a hash of what it reads beside its checkpoint. The hash file is rewritten only
@@ -48,6 +54,21 @@ $(BUILD_DIR)/4_place.hash: $(BUILD_DIR)/3_pdn.odb FORCE
 $(BUILD_DIR)/4_place_congestion.hash: $(BUILD_DIR)/4_place.odb FORCE
 	$(call input_hash,$< flow/congestion.tcl flow/picture.tcl flow/settings.tcl,$(VT_LIST) $(OPENROAD_VERSION))
 
+$(BUILD_DIR)/5_cts.hash: $(BUILD_DIR)/4_place.odb FORCE
+	$(call input_hash,$< flow/cts.tcl flow/summary.tcl flow/picture.tcl flow/settings.tcl constraints/*.sdc /opt/signoff/sdc.tcl,$(VT_LIST) $(OPENROAD_VERSION))
+
+$(BUILD_DIR)/6_1_grt.hash: $(BUILD_DIR)/5_cts.odb FORCE
+	$(call input_hash,$< flow/grt.tcl flow/summary.tcl flow/settings.tcl constraints/*.sdc /opt/signoff/sdc.tcl,$(VT_LIST) $(OPENROAD_VERSION))
+
+$(BUILD_DIR)/6_2_route.hash: $(BUILD_DIR)/6_1_grt.odb FORCE
+	$(call input_hash,$< flow/route.tcl flow/summary.tcl flow/settings.tcl constraints/*.sdc /opt/signoff/sdc.tcl,$(VT_LIST) $(OPENROAD_VERSION) $(THREADS))
+
+$(BUILD_DIR)/6_final.hash: $(BUILD_DIR)/6_2_route.odb FORCE
+	$(call input_hash,$< flow/final.tcl flow/stream_gds.py flow/summary.tcl flow/settings.tcl constraints/*.sdc /opt/signoff/sdc.tcl,$(VT_LIST) $(OPENROAD_VERSION) $(KLAYOUT_VERSION))
+
+$(BUILD_DIR)/views.hash: $(BUILD_DIR)/6_final.odb FORCE
+	$(call input_hash,$< flow/views.tcl flow/abstract.tcl flow/settings.tcl,$(VT_LIST) $(OPENROAD_VERSION))
+
 # STAGES
 $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.hash
 	TMPDIR=/tmp yosys -c flow/synth.tcl > $(BUILD_DIR)/1_synth.log 2>&1 || { tail -20 $(BUILD_DIR)/1_synth.log; exit 1; }
@@ -70,6 +91,29 @@ $(BUILD_DIR)/4_place_congestion.png: $(BUILD_DIR)/4_place_congestion.hash
 	@sed -n '/Final congestion report/,/^Total/p' $(BUILD_DIR)/4_place_congestion.log
 	@grep "worst bin" $(BUILD_DIR)/4_place_congestion.log
 
+$(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/5_cts.hash
+	openroad -no_init -exit flow/cts.tcl > $(BUILD_DIR)/5_cts.log 2>&1 || { tail -20 $(BUILD_DIR)/5_cts.log; exit 1; }
+	@cat $(BUILD_DIR)/5_cts.summary
+
+$(BUILD_DIR)/6_1_grt.odb: $(BUILD_DIR)/6_1_grt.hash
+	openroad -no_init -exit flow/grt.tcl > $(BUILD_DIR)/6_1_grt.log 2>&1 || { tail -20 $(BUILD_DIR)/6_1_grt.log; exit 1; }
+	@cat $(BUILD_DIR)/6_1_grt.summary
+
+$(BUILD_DIR)/6_2_route.odb: $(BUILD_DIR)/6_2_route.hash
+	openroad -no_init -exit flow/route.tcl > $(BUILD_DIR)/6_2_route.log 2>&1 || { tail -20 $(BUILD_DIR)/6_2_route.log; exit 1; }
+	@cat $(BUILD_DIR)/6_2_route.summary
+
+# The final stage writes the database, DEF, netlist, GDS, SDC and SPEF together.
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.hash
+	openroad -no_init -exit flow/final.tcl > $(BUILD_DIR)/6_final.log 2>&1 || { tail -20 $(BUILD_DIR)/6_final.log; exit 1; }
+	@cat $(BUILD_DIR)/6_final.summary
+
+$(BUILD_DIR)/views/csch_%.lib: $(BUILD_DIR)/views.hash
+	CORNER=$* openroad -no_init -exit flow/views.tcl > $(BUILD_DIR)/views_$*.log 2>&1 || { tail -20 $(BUILD_DIR)/views_$*.log; exit 1; }
+
+$(BUILD_DIR)/views/csch.lef: $(BUILD_DIR)/views.hash
+	openroad -no_init -exit flow/abstract.tcl > $(BUILD_DIR)/views_lef.log 2>&1 || { tail -20 $(BUILD_DIR)/views_lef.log; exit 1; }
+
 # CHECKS
 # CI runs the flow through placement. Each stage stops on its own check: a macro off the grid, outside
 # the core or overlapping (floorplan), an unconnected supply pin (pdn, place), a constraint that matches
@@ -80,6 +124,41 @@ ci-flow: $(BUILD_DIR)/4_place.odb
 	MODE=shift openroad -no_init -exit flow/check_mode.tcl > $(BUILD_DIR)/check_shift.log 2>&1 || { tail -20 $(BUILD_DIR)/check_shift.log; exit 1; }
 	@tail -1 $(BUILD_DIR)/check_shift.log
 
+# OWN CHECKS
+# The four-state simulation, and once more on a copy of the grant port whose skid count has lost
+# its reset, which must fail.
+four-state:
+	tclsh tests/four_state/run.tcl $(BUILD_DIR)/four_state
+
+four-state-negative:
+	@mkdir -p $(BUILD_DIR)/four_state_negative
+	sed '/skid_count  <= 2.d0;/d' rtl/csch_grant_port.sv > $(BUILD_DIR)/four_state_negative/csch_grant_port.sv
+	! cmp -s rtl/csch_grant_port.sv $(BUILD_DIR)/four_state_negative/csch_grant_port.sv
+	! tclsh tests/four_state/run.tcl $(BUILD_DIR)/four_state_negative $(BUILD_DIR)/four_state_negative/csch_grant_port.sv > $(BUILD_DIR)/four_state_negative/run.log
+	@grep -E '^(MISS|FOUR-STATE)' $(BUILD_DIR)/four_state_negative/run.log
+
+targets: $(BUILD_DIR)/6_final.odb
+	openroad -no_init -exit scripts/check_targets.tcl > $(BUILD_DIR)/check_targets.log 2>&1; status=$$?; \
+	  grep -E '^(ok|MISS|TARGETS|      )' $(BUILD_DIR)/check_targets.log || tail -20 $(BUILD_DIR)/check_targets.log; \
+	  exit $$status
+
+scan-shift: $(BUILD_DIR)/6_final.odb
+	tclsh tests/scan_shift/run.tcl $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/scan_chains.txt $(BUILD_DIR)/scan_shift
+
+# SIGN-OFF
+# The whole sign-off run on the final layout, then the project's own checks. Every step runs
+# even when an earlier one fails, and the target fails if any did. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv after a change that moves the figures.
+signoff: $(BUILD_DIR)/6_final.odb views
+	status=0; \
+	signoff run signoff/csch.toml --out build/signoff/csch -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) targets || status=1; \
+	$(MAKE) scan-shift || status=1; \
+	$(MAKE) four-state || status=1; \
+	$(MAKE) four-state-negative || status=1; \
+	openroad -no_init -exit scripts/check_floorplan.tcl || status=1; \
+	exit $$status
+
 early: $(BUILD_DIR)/4_place.odb
 	signoff run signoff/csch.toml --early $<
 
@@ -88,9 +167,11 @@ clean-flow:
 
 # TEST
 # What CI runs: the RTL and testbench checks of the sign-off command, the flow through placement
-# with its own checks, the early sign-off run on the placed database and the floorplan check.
+# with its own checks, the early sign-off run on the placed database, the floorplan check and the
+# four-state simulation.
 test:
 	signoff run signoff/csch.toml --only lock,design,bench,coverage,mutants --out build/ci/function -j $(THREADS)
 	$(MAKE) ci-flow
 	signoff run signoff/csch.toml --early $(BUILD_DIR)/4_place.odb --out build/ci/early -j $(THREADS)
 	openroad -no_init -exit scripts/check_floorplan.tcl
+	$(MAKE) four-state four-state-negative

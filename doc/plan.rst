@@ -294,19 +294,22 @@ Floorplan
 ---------
 
 The outline is a 3:2 rectangle sized at the floorplan stage from the netlist
-after the scan swap: 7,614 um2 of standard cells and 11,985 um2 of macros at
-the starting utilisation of 52%, divided by 0.94 for the keep-out, give a core
-of about 40,100 um2. With the 2.16 um margin on each side, the die is
-252.72 x 168.48 um and the core 248.40 x 164.16 um.
+after the scan swap. 7,570 um2 of standard cells and 11,985 um2 of macros at
+the starting utilisation of 52% of the outline less the keep-out need
+37,606 um2, and with the keep-out at 6% of the outline that gives
+40,006 um2. The height is rounded to two rows (0.54 um), so the die is
+244.62 x 163.08 um and, with a 2.16 um margin on each side, the core is
+240.30 x 158.76 um. The starting utilisation is then 52.2%.
 
 - The keep-out in the north-east corner is a scaled copy of the outline,
-  61.88 x 41.31 um, which is 6.0% of the die. It carries a placement
+  59.94 x 39.96 um, which is 6.0% of the die. It carries a placement
   blockage and routing obstructions on M1 to M4, and no row reaches into it.
 - The eight banks stand in one row, 84 um tall, as four pairs. In each pair
   the west bank is MY and the east bank R0, so both pin edges face a shared
   channel. The row spans 213.76 um, which leaves 4 x 20.0 um of channel
-  beside 8 x 16.72 um of macro. The intake sits west of the row and the
-  pacer east of it, below the keep-out.
+  beside 8 x 16.72 um of macro, from x = 15.12 to 228.88 um. The intake
+  sits west of the row and the pacer east of it, below the keep-out, each in
+  about 11 um beside the halo.
 - A channel holds the two bank units of its pair, about 990 um2 of cells
   after synthesis, in 20 x 84 um less the 2 um halos (1,344 um2), so it is
   filled to about 74% and spills over the row ends. The north band takes the
@@ -322,6 +325,27 @@ of about 40,100 um2. With the 2.16 um margin on each side, the die is
 - Signals route on M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps
   across the core and over the macros (whose supply pins are on M4), and an
   M7 to M9 mesh. The block's supply pins are its M9 straps.
+
+Clock tree
+~~~~~~~~~~
+
+Both clocks enter on the south edge and are built by the tree builder with
+buffers of the first flavour (LVT), estimated as M5 wire and routed on M4 to
+M7. Most registers sit behind one of about 210 clock gates, so the tree of
+``clk_core`` is a top tree to the gates and the ungated registers, with a
+small tree below each gate.
+
+- The macros' clock pins are taken off the root before the tree is built,
+  because the builder would give them a tree of their own, clocked well ahead
+  of the registers. Afterwards each pin joins the net that feeds the leaf
+  buffer nearest to it, one buffer ahead of the registers beside it. That
+  early clock covers the 50 ps hold time of the macro inputs and gives the
+  bank read path, the longest in the block, one buffer delay more.
+- Each scan chain visits the flops of one clock gate in a row, so most
+  shift paths join flops of one branch of the tree. The links between
+  branches carry the skew and get the hold buffers.
+- Hold is repaired at both corners with the test inputs free, so the shift
+  paths are covered, and setup with them held as in the functional mode.
 
 IR budget
 ~~~~~~~~~

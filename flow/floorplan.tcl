@@ -36,14 +36,13 @@ set bank_height [ord::dbu_to_microns [$bank_master getHeight]]
 set pair_width [expr {2 * $bank_width + $bank_channel}]
 set row_width [expr {4 * $pair_width}]
 
-# The core takes the cells and macros at the starting utilisation, plus the keep-out, and the die
-# around it is 3:2. The intake and the pacer need at least 10 um each beside the bank row.
+# The outline less the keep-out takes the cells and macros at the starting utilisation, at 3:2.
+# The height is taken to the nearest 0.54 um (two rows), so that the width of 1.5 times it falls
+# on the site grid too. The intake and the pacer need at least 10 um each beside the bank row.
 set core_margin 2.16
-set core_area [expr {($cell_area + $macro_area) / $start_utilisation / (1.0 - $keepout_share)}]
-# The height is taken to the nearest 4.32 um, so that both edges fall on the 2.16 um grid.
-set core_height [expr {(sqrt($core_margin ** 2 + 6.0 * $core_area) - $core_margin) / 3.0}]
-set die_height [expr {max($core_height + 2 * $core_margin, ($row_width + 2 * (10.0 + $macro_halo + $core_margin)) / 1.5)}]
-set die_height [expr {round($die_height / 4.32) * 4.32}]
+set die_area [expr {($cell_area + $macro_area) / $start_utilisation / (1.0 - $keepout_share)}]
+set die_height [expr {max(sqrt($die_area / 1.5), ($row_width + 2 * (10.0 + $macro_halo + $core_margin)) / 1.5)}]
+set die_height [expr {round($die_height / 0.54) * 0.54}]
 set die_width [expr {1.5 * $die_height}]
 
 initialize_floorplan -site $site \

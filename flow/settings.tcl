@@ -77,6 +77,21 @@ proc read_constraints {file} {
   }
 }
 
+# Layout sessions from the clock tree on load both corners. The macros have one typical view,
+# which serves at both.
+set fast_libs [corner_libs FF]
+proc read_corner_libraries {} {
+  global slow_libs fast_libs
+  suppress_message STA 1212
+  define_corners slow fast
+  foreach lib $slow_libs {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $fast_libs {
+    read_liberty -corner fast $lib
+  }
+}
+
 # SYNTHESIS
 # Synthesis maps flops only to DFFHQN, which has a scan twin. Scan flops come from the scan swap,
 # clock gates from the RTL, and the x1p and xp cells crowd the lower layers.
@@ -100,3 +115,23 @@ set clock_layers M4-M7
 
 # PLACEMENT
 set place_density 0.62
+
+# CLOCK TREE
+# Clock buffers come in the first flavour. Leaf clusters are kept small so that every register
+# clock pin sees a short, strong net.
+set macro_clock_names {clk rclk wclk}
+set clock_root_buffer BUFx12_ASAP7_75t_$primary_vt
+set clock_buffers [list BUFx4_ASAP7_75t_$primary_vt BUFx8_ASAP7_75t_$primary_vt BUFx12_ASAP7_75t_$primary_vt]
+set clock_cluster_size 20
+set clock_cluster_diameter 40
+
+# TIMING REPAIR
+# Margins in ps, on top of the constraints' own uncertainty
+set setup_margin 10
+set hold_margin 10
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# ROUTING
+# Global routing keeps a quarter of each layer's tracks free for the detailed router.
+set routing_adjustment 0.25
+set fill_cells [list FILLER_ASAP7_75t_$primary_vt FILLERxp5_ASAP7_75t_$primary_vt]

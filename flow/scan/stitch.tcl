@@ -89,6 +89,36 @@ proc scan_stitch::band_order {flops rising} {
   return [lmap item [lsort -integer -index 0 $keyed] {lindex $item 2}]
 }
 
+# GATE GROUPS
+# Flops behind one clock gate follow each other in the chain, each group in band order, and the
+# groups in the band order of their centres. Most links then join flops of one branch of the
+# clock tree, which clock together, and only the links between groups need hold buffers.
+proc scan_stitch::group_order {flops rising} {
+  variable place
+  set groups [dict create]
+  foreach inst $flops {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set centres {}
+  dict for {clock members} $groups {
+    set x 0
+    set y 0
+    foreach inst $members {
+      lassign $place($inst) inst_x inst_y
+      incr x $inst_x
+      incr y $inst_y
+    }
+    set key "group $clock"
+    set place($key) [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+    lappend centres $key
+  }
+  set ordered {}
+  foreach key [band_order $centres $rising] {
+    lappend ordered {*}[band_order [dict get $groups [string range $key 6 end]] $rising]
+  }
+  return $ordered
+}
+
 # U-shaped route through one region: up its west half and back down its east
 # half, so that a chain starts and ends near the south edge.
 proc scan_stitch::region_order {flops west_first} {
@@ -98,9 +128,9 @@ proc scan_stitch::region_order {flops west_first} {
   set west [lmap item [lrange $by_x 0 [expr {$half - 1}]] {lindex $item 0}]
   set east [lmap item [lrange $by_x $half end] {lindex $item 0}]
   if {$west_first} {
-    return [concat [band_order $west 1] [band_order $east 0]]
+    return [concat [group_order $west 1] [group_order $east 0]]
   }
-  return [concat [band_order $east 1] [band_order $west 0]]
+  return [concat [group_order $east 1] [group_order $west 0]]
 }
 
 # A bus bit is named either way, depending on how the netlist was split.

@@ -1,0 +1,61 @@
+source flow/settings.tcl
+source flow/summary.tcl
+
+read_db $build_dir/5_cts.odb
+read_corner_libraries
+set_thread_count $threads
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use
+
+# GLOBAL ROUTE
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $build_dir/6_1_grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# REPAIR ON ROUTED WIRES
+# Repaired cells are legalised and their nets routed again incrementally after each step.
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+
+# Hold is repaired with the test inputs free, as after the clock tree.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -verbose
+set_dont_use $hold_cells
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/6_1_grt_congestion_repaired.rpt
+check_placement -verbose
+global_connect
+
+# ANTENNAS
+# The kit's technology LEF has no antenna rules, so this finds nothing. It stays to show that.
+check_antennas
+
+# REPORTS
+estimate_parasitics -global_routing
+set report $build_dir/6_1_grt.rpt
+report_clock_skew -digits 1 > $report
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report
+report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 >> $report
+report_checks -path_delay min -corner slow -group_path_count 3 -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+write_stage_summary $build_dir/6_1_grt.summary
+
+write_db $build_dir/6_1_grt.odb
