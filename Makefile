@@ -64,7 +64,7 @@ $(BUILD_DIR)/6_2_route.hash: $(BUILD_DIR)/6_1_grt.odb FORCE
 	$(call input_hash,$< flow/route.tcl flow/summary.tcl flow/settings.tcl constraints/*.sdc /opt/signoff/sdc.tcl,$(VT_LIST) $(OPENROAD_VERSION) $(THREADS))
 
 $(BUILD_DIR)/6_final.hash: $(BUILD_DIR)/6_2_route.odb FORCE
-	$(call input_hash,$< flow/final.tcl flow/stream_gds.py flow/summary.tcl flow/settings.tcl constraints/*.sdc /opt/signoff/sdc.tcl,$(VT_LIST) $(OPENROAD_VERSION) $(KLAYOUT_VERSION))
+	$(call input_hash,$< flow/final.tcl flow/stream_gds.py flow/render_gds.py flow/summary.tcl flow/settings.tcl constraints/*.sdc /opt/signoff/sdc.tcl,$(VT_LIST) $(OPENROAD_VERSION) $(KLAYOUT_VERSION))
 
 $(BUILD_DIR)/views.hash: $(BUILD_DIR)/6_final.odb FORCE
 	$(call input_hash,$< flow/views.tcl flow/abstract.tcl flow/settings.tcl,$(VT_LIST) $(OPENROAD_VERSION))

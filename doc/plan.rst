@@ -371,3 +371,13 @@ Budgets
 - Grant port: ``grant_*`` leave 660 ps before the next edge is due at the
   far end, so ``grant_valid`` and ``grant_data`` come from registers beside
   the east edge and ``grant_ready`` goes only into the skid buffer there.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 3eef8ef. The outline in the floorplan above is
+the one that the starting utilisation of 52% gives for that RTL, and the run
+record "RTL freeze" lists the synthesised cell area, the macro area and the
+outline. A later RTL change needs a reason from a report, a review finding or
+a failing test. The ECO changes the bank port arbiter through its own patch
+and leaves this RTL as it is.

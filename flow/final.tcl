@@ -47,6 +47,11 @@ exec klayout -zz -rd design=$design \
   -rd out_file=$build_dir/6_final.gds \
   -r flow/stream_gds.py >@ stdout 2>@ stderr
 
+exec klayout -zz -rd gds_file=$build_dir/6_final.gds \
+  -rd layer_file=$platform/KLayout/asap7.lyp \
+  -rd out_file=$build_dir/6_final.png \
+  -r flow/render_gds.py >@ stdout 2>@ stderr
+
 # CONSTRAINTS
 # Port budgets count from the mean clock arrival at the registers, as after the tree.
 set ::clock_tree_built 1

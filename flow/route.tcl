@@ -12,9 +12,8 @@ source $platform/setRC.tcl
 
 # DETAILED ROUTE
 # The seed is fixed, so that a run at the same thread count repeats exactly.
+set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route \
-  -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-  -top_routing_layer [lindex [split $signal_layers -] 1] \
   -output_drc $build_dir/6_2_route_drc.rpt \
   -droute_end_iter 64 \
   -or_seed 42 \
