@@ -44,11 +44,13 @@ clock_tree_synthesis \
   -repair_clock_nets
 write_db $build_dir/5_1_tree.odb
 
-# Each macro clock pin joins the net that feeds the nearest leaf buffer of the tree under its own
-# root, above any clock gate. Leaf nets are those that drive register or clock-gate clock pins,
-# reached from the root through buffers only (the tree's own and its delay buffers). The macros
-# then clock one buffer ahead of the registers beside them, which covers their 50 ps hold time
-# and favours their read paths, the longest in the block.
+# Each macro gets a clock buffer of its own beside its clock pins. The buffer hangs on the net two
+# levels above the nearest leaf buffer of the tree under the macro's root, above any clock gate,
+# so the macro clocks one buffer ahead of the registers beside it. That covers the 50 ps hold
+# time of its inputs and favours its read paths, the longest in the block. A macro clock pin
+# loads 25 fF, so hung on the tree directly it slowed the branch below it by over 100 ps. Leaf
+# nets are those that drive register or clock-gate clock pins, reached from the root through
+# buffers only (the tree's own and its delay buffers).
 proc ungated_leaf_nets {root} {
   set leaves {}
   set frontier [list $root]
@@ -90,7 +92,21 @@ proc iterm_location {iterm} {
   return [list [$box xMin] [$box yMin]]
 }
 
+proc buffer_input {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return $net
+  }
+  return [[[$driver getInst] findITerm A] getNet]
+}
+
+set macro_pins [dict create]
 foreach {iterm root_name} $macro_clock_pins {
+  dict lappend macro_pins [$iterm getInst] $iterm $root_name
+}
+set macro_buffer [[ord::get_db] findMaster $macro_clock_buffer]
+dict for {macro pins} $macro_pins {
+  lassign $pins iterm root_name
   set root [$block findNet $root_name]
   lassign [iterm_location $iterm] x y
   set best ""
@@ -104,12 +120,23 @@ foreach {iterm root_name} $macro_clock_pins {
     }
   }
   if {$best eq ""} {
-    error "no leaf net of $root_name found for [[$iterm getInst] getName]"
+    error "no leaf net of $root_name found for [$macro getName]"
   }
-  set feed [[[[$best getFirstOutput] getInst] findITerm A] getNet]
-  $iterm connect $feed
-  puts [format "%s/%s on %s, which feeds %s %.1f um away" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$feed getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+  set feed [buffer_input [buffer_input $best]]
+
+  set name "clkbuf_macro_[string map {\\ {} [ _ ] _ . _} [$macro getName]]"
+  set buffer [odb::dbInst_create $block $macro_buffer $name]
+  set clock_net [odb::dbNet_create $block "${name}_clk"]
+  $clock_net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $clock_net
+  foreach {pin root_name} $pins {
+    $pin connect $clock_net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "%s on %s through %s, %.1f um from the leaf buffer of %s" [$macro getName] \
+    [$feed getName] $name [ord::dbu_to_microns $best_distance] [$best getName]]
 }
 
 # CONSTRAINTS AFTER THE TREE

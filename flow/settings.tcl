@@ -120,6 +120,7 @@ set place_density 0.62
 # Clock buffers come in the first flavour. Leaf clusters are kept small so that every register
 # clock pin sees a short, strong net.
 set macro_clock_names {clk rclk wclk}
+set macro_clock_buffer BUFx8_ASAP7_75t_$primary_vt
 set clock_root_buffer BUFx12_ASAP7_75t_$primary_vt
 set clock_buffers [list BUFx4_ASAP7_75t_$primary_vt BUFx8_ASAP7_75t_$primary_vt BUFx12_ASAP7_75t_$primary_vt]
 set clock_cluster_size 20

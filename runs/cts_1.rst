@@ -122,3 +122,51 @@ The spread lies between the branches below the clock gates, whose depth
 differs with the number of registers behind each gate, not in the chains, so
 the step was not kept. The tree as built went on to global routing
 (route_1).
+
+Macro clock buffers
+-------------------
+
+The latest registers of that tree (652 ps at SS, against a median of 482 ps)
+sat below a branch that also carried a bank's clock pin::
+
+     44.3  388.4 ^ delaybuf_12_clk_core/Y (BUFx12_ASAP7_75t_L)
+    102.8  491.2 ^ delaybuf_11_clk_core/Y (BUFx12_ASAP7_75t_L)
+    111.9  603.1 ^ clkbuf_leaf_39_clk_core/Y (BUFx8_ASAP7_75t_L)
+     32.7  635.8 ^ g_bank[7].u_bank.u_release_gate.u_icg/GCLK (ICGx1_ASAP7_75t_R)
+
+A macro clock pin loads 25 fF, against about 0.5 fF for a register, so each
+hookup slowed the branch below it by about 130 ps. Each macro now gets a
+BUFx8 of its own beside its clock pins, hung two levels above the nearest
+leaf buffer, so the macro still clocks about one buffer ahead of the
+registers beside it. The trial ran at 6 threads in a separate build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro clock
+     - Setup misses before repair
+     - Hold buffers
+     - WNS / TNS after the stage (ps)
+     - Hold SS / FF (ps)
+     - Skew at SS, all / port registers (ps)
+     - Cells
+   * - pins on tree nets
+     - 705
+     - 3,148
+     - -66.1 / -10,076
+     - -2.8 / -0.5
+     - 254.5 / 132.9
+     - 57,688
+   * - own buffers
+     - 499
+     - 1,780
+     - -33.0 / -482
+     - +7.0 / -1.4
+     - 178.2 / 78.9
+     - 56,319
+
+Skew is the spread of late clock arrivals at the register clock pins, from
+the project's target check on the stage's database with placement
+parasitics. The remaining spread comes from the depth of the trees below the
+clock gates, and it is the next thing to work on: the specification's
+port-register window at sign-off is 60 ps.
