@@ -15,7 +15,7 @@ source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route \
   -output_drc $build_dir/6_2_route_drc.rpt \
-  -droute_end_iter 64 \
+  -droute_end_iter $route_end_iteration \
   -or_seed 42 \
   -verbose 1
 
