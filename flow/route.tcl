@@ -19,6 +19,9 @@ detailed_route \
   -or_seed 42 \
   -verbose 1
 
+# The routed database is kept before fill, since the route is the long step.
+write_db $build_dir/6_2_1_droute.odb
+
 # FILL
 # Filler cells carry only the rails, so they can go in after routing without new spacing faults.
 filler_placement $fill_cells

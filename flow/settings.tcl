@@ -135,10 +135,14 @@ set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4x
 # ROUTING
 # Global routing keeps a quarter of each layer's tracks free for the detailed router.
 set routing_adjustment 0.25
-set fill_cells [list FILLER_ASAP7_75t_$primary_vt FILLERxp5_ASAP7_75t_$primary_vt]
+# Fill comes in every flavour, because a gap takes fill of its neighbours' implant.
+set fill_cells {}
+foreach vt $vt_list {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
 
-# The detailed router stops after this many iterations. A run that must end early can set
-# ROUTE_END_ITERATION, and leaves its markers for sign-off to count.
+# Index of the detailed router's last iteration, counted from 0. A run that must end early can
+# set ROUTE_END_ITERATION, and leaves its markers for sign-off to count.
 set route_end_iteration 64
 if {[info exists ::env(ROUTE_END_ITERATION)] && $::env(ROUTE_END_ITERATION) ne ""} {
   set route_end_iteration $::env(ROUTE_END_ITERATION)

@@ -2,8 +2,8 @@ cts_1: first clock trees
 ========================
 
 The first clock-tree runs started from the placement of place_1 (commit
-f4f62e0 with the new stage scripts) and then from the 52% outline (commit
-fca041a). They decided how the macros join the tree, how the scan chains are
+f7ba1fb, with the stage scripts as they were before their first commit) and
+then from the 52% outline (commit fca041a). They decided how the macros join the tree, how the scan chains are
 ordered and how the delay chains of the tree are treated. Timing is at SS
 with placement parasitics and two corners loaded (slow and fast).
 

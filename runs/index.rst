@@ -54,3 +54,75 @@ not produce the figure.
      - 0
      - \-
      - 7,625
+   * - :doc:`route_1` (placement, 52% outline)
+     - fca041a
+     - placement
+     - +22.2
+     - 0
+     - +33.1
+     - 0
+     - \-
+     - 7,635
+   * - :doc:`cts_1` (first tree, stopped in hold repair)
+     - f7ba1fb with the stage scripts before their commit
+     - clock tree
+     - \-
+     - \-
+     - -113.5
+     - \-
+     - \-
+     - \-
+   * - :doc:`cts_1` (tree as built)
+     - fca041a
+     - clock tree
+     - -66.1
+     - -10,076
+     - -2.8
+     - \-
+     - \-
+     - 8,132
+   * - :doc:`cts_1` (own macro clock buffers)
+     - cd985de
+     - clock tree
+     - -33.0
+     - -482
+     - -1.4
+     - \-
+     - \-
+     - 7,993
+   * - :doc:`route_1` (run A)
+     - fca041a
+     - global route, detailed route stopped
+     - -109.6
+     - -11,055
+     - +10.0
+     - 0
+     - 21,724
+     - 8,175
+   * - :doc:`route_1` (run B)
+     - cd985de
+     - global route
+     - -59.5
+     - -2,523
+     - +10.0
+     - 0
+     - \-
+     - 8,017
+   * - :doc:`route_1` (run B, detailed route)
+     - 14eaf6a
+     - detailed route, two iterations, lost at fill
+     - \-
+     - \-
+     - \-
+     - \-
+     - 2,905
+     - \-
+   * - :doc:`rtl_freeze`
+     - fca041a
+     - synthesis and floorplan
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 7,570
