@@ -122,6 +122,11 @@ scan outputs are not compared. Run A's globally routed database had passed
 equiv, rtl and gatesim as well, and its power check failed because
 extraction found no routed net, as expected before detailed routing.
 
+The project's scan shift simulation also passed on that database
+(``tests/scan_shift/run.tcl`` with its netlist, hold buffers included): all
+eight chains shift, with 257 or 258 bits checked on each core chain and
+1,363 on the register-port chain.
+
 What the routed database still needs:
 
 - Global-route adjustments above 0.25 on M2 and M3. Most markers are
