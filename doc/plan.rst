@@ -329,18 +329,20 @@ the starting utilisation of 52% of the outline less the keep-out need
 Clock tree
 ~~~~~~~~~~
 
-Both clocks enter on the south edge and are built by the tree builder with
-buffers of the first flavour (LVT), estimated as M5 wire and routed on M4 to
+``clk_core`` enters on the south edge and ``clk_csr`` on the north. Both
+trees are built by the tree builder with buffers of the first flavour (LVT), estimated as M5 wire and routed on M4 to
 M7. Most registers sit behind one of about 210 clock gates, so the tree of
 ``clk_core`` is a top tree to the gates and the ungated registers, with a
 small tree below each gate.
 
 - The macros' clock pins are taken off the root before the tree is built,
   because the builder would give them a tree of their own, clocked well ahead
-  of the registers. Afterwards each pin joins the net that feeds the leaf
-  buffer nearest to it, one buffer ahead of the registers beside it. That
-  early clock covers the 50 ps hold time of the macro inputs and gives the
-  bank read path, the longest in the block, one buffer delay more.
+  of the registers. Afterwards each macro gets a BUFx8 of its own beside its
+  clock pins, hung two levels above the leaf buffer nearest to it, so it
+  clocks about one buffer ahead of the registers beside it. That early clock
+  covers the 50 ps hold time of the macro inputs and gives the bank read
+  path, the longest in the block, one buffer delay more. A macro clock pin
+  loads 25 fF, so it is never hung on a tree net directly.
 - Each scan chain visits the flops of one clock gate in a row, so most
   shift paths join flops of one branch of the tree. The links between
   branches carry the skew and get the hold buffers.
