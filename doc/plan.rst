@@ -374,6 +374,10 @@ Budgets
   far end, so ``grant_valid`` and ``grant_data`` come from registers beside
   the east edge and ``grant_ready`` goes only into the skid buffer there.
 
+- Clock tree: insertion at most 400 ps at SS and skew at most 60 ps (5% of
+  the period) over the registers at both corners, the same window that
+  sign-off holds the port registers to. The target check measures both.
+
 RTL freeze
 ----------
 
