@@ -104,8 +104,9 @@ The layout checks have not run on a routed database yet:
   window of 60 ps.
 - Static IR drop, DRC and LVS have not been run.
 
-`make test` took about 23 minutes on 8 threads at the last measurement,
-above the 20 that CI aims at. The scan shift simulation (about 5 minutes)
+`make test` took 21 minutes on 8 threads from a clean clone of commit
+55e6d96, above the 20 that CI aims at, and its placement repeated the
+figures of route_1 exactly. The scan shift simulation (about 5 minutes)
 runs in `make signoff`, not in CI.
 
 The run names in the table are records under `runs/`, and `runs/index.rst`
