@@ -1,4 +1,6 @@
 THREADS ?= 8
+# The detailed router gets more threads, since it runs alone and is most of the run.
+ROUTE_THREADS ?= 12
 VT_LIST ?= L R SL
 BUILD_DIR ?= build/csch
 
@@ -61,7 +63,7 @@ $(BUILD_DIR)/6_1_grt.hash: $(BUILD_DIR)/5_cts.odb FORCE
 	$(call input_hash,$< flow/grt.tcl flow/summary.tcl flow/settings.tcl constraints/*.sdc /opt/signoff/sdc.tcl,$(VT_LIST) $(OPENROAD_VERSION))
 
 $(BUILD_DIR)/6_2_route.hash: $(BUILD_DIR)/6_1_grt.odb FORCE
-	$(call input_hash,$< flow/route.tcl flow/summary.tcl flow/settings.tcl constraints/*.sdc /opt/signoff/sdc.tcl,$(VT_LIST) $(OPENROAD_VERSION) $(THREADS) $(ROUTE_END_ITERATION))
+	$(call input_hash,$< flow/route.tcl flow/summary.tcl flow/settings.tcl constraints/*.sdc /opt/signoff/sdc.tcl,$(VT_LIST) $(OPENROAD_VERSION) $(ROUTE_THREADS) $(ROUTE_END_ITERATION))
 
 $(BUILD_DIR)/6_final.hash: $(BUILD_DIR)/6_2_route.odb FORCE
 	$(call input_hash,$< flow/final.tcl flow/stream_gds.py flow/render_gds.py flow/summary.tcl flow/settings.tcl constraints/*.sdc /opt/signoff/sdc.tcl,$(VT_LIST) $(OPENROAD_VERSION) $(KLAYOUT_VERSION))
@@ -100,7 +102,7 @@ $(BUILD_DIR)/6_1_grt.odb: $(BUILD_DIR)/6_1_grt.hash
 	@cat $(BUILD_DIR)/6_1_grt.summary
 
 $(BUILD_DIR)/6_2_route.odb: $(BUILD_DIR)/6_2_route.hash
-	openroad -no_init -exit flow/route.tcl > $(BUILD_DIR)/6_2_route.log 2>&1 || { tail -20 $(BUILD_DIR)/6_2_route.log; exit 1; }
+	THREADS=$(ROUTE_THREADS) openroad -no_init -exit flow/route.tcl > $(BUILD_DIR)/6_2_route.log 2>&1 || { tail -20 $(BUILD_DIR)/6_2_route.log; exit 1; }
 	@cat $(BUILD_DIR)/6_2_route.summary
 
 # The final stage writes the database, DEF, netlist, GDS, SDC and SPEF together.

@@ -14,7 +14,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 
 # GLOBAL ROUTE
-set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+dict for {layer adjustment} $routing_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/6_1_grt_congestion.rpt -verbose
 estimate_parasitics -global_routing

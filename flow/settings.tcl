@@ -133,8 +133,9 @@ set hold_margin 10
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # ROUTING
-# Global routing keeps a quarter of each layer's tracks free for the detailed router.
-set routing_adjustment 0.25
+# Share of each layer's tracks that global routing leaves to the detailed router. M2 and M3 carry
+# the pin access and the rails' via stacks, and most of the router's markers were there at 0.25.
+set routing_adjustment {M2 0.6 M3 0.5 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
 # Fill comes in every flavour, because a gap takes fill of its neighbours' implant.
 set fill_cells {}
 foreach vt $vt_list {
