@@ -2,8 +2,9 @@ Runs
 ====
 
 Each run that decided something has a record beside this table. Stage
-reached, timing at SS (setup WNS and TNS, hold WNS), global-route overflow,
-DRC count and standard-cell area after the stage. A dash means the stage did
+reached, setup WNS and TNS at SS, hold WNS at the worse of SS and FF,
+global-route overflow, router or DRC marker count and standard-cell area
+after the stage. A dash means the stage did
 not produce the figure.
 
 .. list-table::
@@ -126,3 +127,21 @@ not produce the figure.
      - \-
      - \-
      - 7,570
+   * - :doc:`signoff_1` (global route)
+     - e0c7f0e
+     - global route
+     - -61.6
+     - -390.7
+     - +10.0
+     - 0
+     - \-
+     - 8,020
+   * - :doc:`signoff_1` (sign-off run)
+     - e0c7f0e
+     - final, whole sign-off run
+     - -38.9
+     - -117.8
+     - +1.8
+     - 0
+     - 0
+     - 8,020

@@ -9,32 +9,39 @@ per-class group summaries and weighted round robin, paces grants through token
 buckets into a 128x64 output queue, and limits the credit in flight from the
 receive-buffer depth. The flat block `csch` has eleven SRAM macros.
 
-![csch after the clock tree](runs/cts_1/layout.png)
+![csch after routing and fill](runs/signoff_1/layout.png)
 
-The design is **not signed off**, and no whole sign-off run has been made
-yet. The flow reaches GDS in scripts, but no detailed route has reached the
-final stage (route_1). The table gives the state after global routing of the
-current flow unless it names another run.
+The design is **not signed off**. The first whole sign-off run, on the
+routed design of commit e0c7f0e, passed 25 checks and failed three: setup
+slack, port-register skew and slew (signoff_1). Those misses and one of the
+project's own checks stand in `signoff/pending`. Since then the clock-tree
+stage balances the clock gates (cts_2), which met setup and hold at global
+route. That tree has not been routed in detail yet, so the table gives
+signoff_1 unless it names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 1,205 ps at SS, 36 ps uncertainty, 5% OCV | WNS -59.5 ps, TNS -2,523 ps (global-route parasitics) | route_1, run B |
-| Hold | at SS and FF, 8 ps uncertainty | +15.4 ps SS, +10.0 ps FF (global-route parasitics) | route_1, run B |
+| Core clock, setup | 1,205 ps at SS, 36 ps uncertainty, 5% OCV | WNS -38.9 ps, TNS -117.8 ps, 13 endpoints | signoff_1 |
+| | | WNS +12.1 ps, TNS 0 (global-route parasitics, balanced tree) | cts_2 |
+| Hold | at SS and FF, 8 ps uncertainty | +7.6 ps SS, +1.8 ps FF | signoff_1 |
+| Port-register skew | within 5% of the period of the mean arrival | 61.9 ps at SS against 60.25 ps, one of 148 registers | signoff_1 |
+| | | 37.5 ps spread at SS (placement parasitics, balanced tree) | cts_2 |
+| Slew | 320 ps (Liberty) | 3 pins over at SS, worst 345.5 ps | signoff_1 |
 | Sustained throughput | 1,000 grants per 1,000 cycles | 1,000 (`FIGURE grants_per_kcycle`) | bench, workload |
 | Lone sender re-grant | at most 7 cycles | 6 cycles | bench, lone |
-| Cells | about 45,000 | 55,607 synthesised, 56,533 after global routing | rtl_freeze, route_1 |
+| Cells | about 45,000 | 55,607 synthesised, 56,569 placed | rtl_freeze, signoff_1 |
 | `NUM_CLASSES` | 4 to 12, planned 8 | 4 | synth_classes |
-| Starting utilisation | 52% of the outline less the keep-out | 52.2% | rtl_freeze |
-| SLVT share | at most 25% of cells | 14.6% | route_1, run B |
-| Clock skew at port registers | within the sign-off window of 60 ps | 78.9 ps at SS (placement parasitics) | cts_1 |
-| Global-route overflow | none | 0 | route_1 |
-| Routing | M1 to M7, no marker | 2,905 markers after two router iterations, then lost at fill | route_1, run B |
-| Static IR drop | at most 3% per rail | not measured (needs the routed database) | |
-| DRC, LVS | clean | not run | |
-| Equivalence, RTL match, gate simulation, crossings, structure | pass | pass on the globally routed netlist | route_1, run B |
-| Placement, macros, power grid | pass | pass on the globally routed database | route_1, run B |
+| Starting utilisation | 52% of the outline less the keep-out | 52.1% | signoff_1 |
+| SLVT share | at most 25% of cells | 14.5% | signoff_1 |
+| Clock insertion and skew (plan budgets) | 400 ps and 60 ps at SS | 568.5 ps and 180.0 ps | signoff_1 |
+| Routing | M1 to M7, no marker | 0 markers after nine router iterations, 473,536 um | signoff_1 |
+| Static IR drop | at most 3% per rail | 2.79% VDD, 2.36% VSS (fed at the M9 pins) | signoff_1 |
+| Power | | 78.9 mW at TT on the sustained workload | signoff_1 |
+| DRC, LVS | no error beyond a stock block's | pass | signoff_1 |
+| Equivalence, RTL match, gate simulation, crossings, structure | pass | pass on the final netlist | signoff_1 |
+| Scan shift, four-state, floorplan | pass | pass | signoff_1 |
 | RTL coverage | 90% of lines and branches | 98.9% lines, 98.5% branches | bench |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | mutants_1 |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | signoff_1 |
 
 Figures that rest on the macros' timing are estimates, because the SRAM
 Liberty is typical only and carries a 10% derate.
@@ -72,8 +79,11 @@ unconstrained endpoints, unmatched constraints, macro legality and supply
 connections, `signoff run --early` on the placed database, the floorplan and
 scan check, and the four-state simulation with its negative run. Each stage
 keeps a hash of its inputs, so it is redone when an input's content changes.
-`THREADS` (default 8) pins the thread count. `ROUTE_END_ITERATION` stops the
-detailed router early, for a run that must end in time.
+`THREADS` (default 8) pins the thread count, and `ROUTE_THREADS` (default
+12) that of the detailed router, which runs alone and takes about two and a
+half hours. `ROUTE_END_ITERATION` stops the router early, for a run that
+must end in time. `make signoff SIGNOFF_ARGS=--record` renews
+`runs/signoff.csv`, which the command writes and its `record` check reads.
 
 `make signoff` runs `signoff run signoff/csch.toml` on the final layout (every
 check, both modes, both corners), then the project's own checks of what the
@@ -91,18 +101,25 @@ with the locked macro powers.
 
 ## Open items
 
-CI runs the RTL and testbench checks, coverage and mutants, the flow through
-placement and its own checks, and they pass, so `signoff/pending` is empty.
-The layout checks have not run on a routed database yet:
+`signoff/pending` lists every miss of signoff_1, and the whole run gives
+SIGNOFF OPEN with it:
 
-- No detailed route has reached the final stage. The router needs about 30
-  to 50 minutes an iteration and left 2,905 markers after two (route_1).
-- Setup misses by 59.5 ps after global routing. Most of it is clock skew
-  between the branches below the clock gates (178 ps at SS), which hold
-  repair then pays for with delay cells on setup paths (cts_1).
-- The port registers' clocks spread by 78.9 ps at SS, against the sign-off
-  window of 60 ps.
-- Static IR drop, DRC and LVS have not been run.
+- Setup misses by 38.9 ps on 13 endpoints, the enables of bank clock
+  gates, whose clock pins the unbalanced tree clocks early.
+- One port register clocks 61.9 ps before the mean of the port registers at
+  SS, against 60.25 ps.
+- Three pins exceed the 320 ps slew limit at SS, by up to 25.5 ps. No timing
+  repair has run on the routed database yet.
+- The target check finds clock insertion up to 568.5 ps and skew of 180 ps
+  at SS, against the plan's budgets of 400 ps and 60 ps.
+
+Gate balancing (cts_2) is the fix for the first two and part of the last.
+It met setup and hold at global route but has not been routed, so it has no
+sign-off run yet. Hold at FF passes by 1.8 ps, on an input path from
+`rxbuf_depth`, so it has little margin. Static IR drop is 2.79% on VDD with
+the supply fed at the M9 pins of the block, close to the 3% limit, and
+falls at the bitmap register file. The supplies are ideal at those pins, so
+the top's own grid and bumps add to it.
 
 `make test` took 21 minutes on 8 threads from a clean clone of commit
 55e6d96, above the 20 that CI aims at, and its placement repeated the
