@@ -343,6 +343,14 @@ small tree below each gate.
   covers the 50 ps hold time of the macro inputs and gives the bank read
   path, the longest in the block, one buffer delay more. A macro clock pin
   loads 25 fF, so it is never hung on a tree net directly.
+- The tree builder balances the clock gates against each other from its
+  own estimate of the trees below them, which is too large for the gates
+  with many registers, so those registers clocked up to 170 ps before the
+  ones below small gates. After the macro buffers, each gate is brought
+  towards the median register arrival of its clock in three rounds. An
+  early gate gets BUFx4 delay buffers in front of its clock pin. A late
+  gate is moved by its leaf buffer, which is hung higher up its branch on a
+  driver within 60 um, so that no upper net collects many gate pins.
 - Each scan chain visits the flops of one clock gate in a row, so most
   shift paths join flops of one branch of the tree. The links between
   branches carry the skew and get the hold buffers.

@@ -146,6 +146,202 @@ read_constraints constraints/func.sdc
 estimate_parasitics -placement
 report_clock_skew -digits 1
 
+# GATE BALANCING
+# The tree builder lines up the clock gates' input arrivals for subtree delays that it
+# overestimates, so the registers below gates with many registers clocked up to 170 ps before
+# those below small gates. Here each gate is brought towards the median register arrival of its
+# clock, in three rounds on fresh arrivals. An early gate gets delay buffers in front of it. A late
+# gate is moved by its leaf buffer, which is hung higher up its branch, so that no upper net
+# collects the clock pins of many gates.
+proc clock_arrival {pin} {
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  set latest ""
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ slow \S+ (\S+) \^ \(clock prop\)} [$path tag] -> clock]} {
+      set time [expr {1e12 * ([$path arrival] - [[sta::find_clock $clock] time rise])}]
+      if {$latest eq "" || $time > $latest} {
+        set latest $time
+      }
+    }
+  }
+  $paths finish
+  return $latest
+}
+
+proc sta_pin {iterm} {
+  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc pin_clock {iterm} {
+  return [get_property [lindex [get_property [sta_pin $iterm] clocks] 0] name]
+}
+
+proc median {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+proc is_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
+# The clock gate above a register clock pin, through buffers only
+proc gate_above {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    set inst [[$net getFirstOutput] getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    if {![is_buffer $inst]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# Buffers left with no load are removed, from the given net upwards.
+proc remove_dead_buffers {net} {
+  while {[llength [$net getITerms]] == 1 && [$net getFirstOutput] ne "NULL"} {
+    set inst [[$net getFirstOutput] getInst]
+    if {![is_buffer $inst]} {
+      return
+    }
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+set balance_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$primary_vt]
+set balance_tolerance 12.0
+set balance_buffer_delay 22.0
+set balance_reach [expr {60 * [$block getDbUnitsPerMicron]}]
+set balance_buffers 0
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -placement
+  worst_slack -max
+
+  # Register arrivals by clock and by gate
+  set arrivals [dict create]
+  set gate_times [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    set time [clock_arrival $pin]
+    if {$time eq ""} {
+      continue
+    }
+    dict lappend arrivals [pin_clock $iterm] $time
+    set gate [gate_above $iterm]
+    if {$gate ne ""} {
+      dict lappend gate_times $gate $time
+    }
+  }
+
+  # Early gates, and the leaf buffers above late ones
+  set plan {}
+  set late_leaves [dict create]
+  dict for {gate times} $gate_times {
+    set clock_pin [$gate findITerm CLK]
+    set target [median [dict get $arrivals [pin_clock $clock_pin]]]
+    set delta [expr {$target - [tcl::mathop::+ {*}$times] / [llength $times]}]
+    if {abs($delta) < $balance_tolerance} {
+      continue
+    }
+    if {$delta > 0} {
+      lappend plan $gate delay [expr {max(1, round($delta / $balance_buffer_delay))}]
+      continue
+    }
+    set leaf [[[$clock_pin getNet] getFirstOutput] getInst]
+    if {[is_buffer $leaf]} {
+      dict lappend late_leaves $leaf $delta
+    }
+  }
+
+  # A leaf buffer moves only when it drives nothing but clock gates and macro clock buffers. It is
+  # hung on the net up its branch whose driver arrives closest to the time wanted, within reach.
+  dict for {leaf deltas} $late_leaves {
+    set movable 1
+    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+      set load [$iterm getInst]
+      if {$load ne $leaf && ![string match ICG* [[$load getMaster] getName]] \
+          && ![string match clkbuf_macro_* [$load getName]]} {
+        set movable 0
+      }
+    }
+    if {!$movable} {
+      continue
+    }
+    set delta [expr {[tcl::mathop::+ {*}$deltas] / [llength $deltas]}]
+    set input [$leaf findITerm A]
+    set wanted [expr {[clock_arrival [sta_pin $input]] + $delta}]
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set best ""
+    set best_error 0
+    set upper [$input getNet]
+    while {[$upper getFirstOutput] ne "NULL" && [is_buffer [[$upper getFirstOutput] getInst]]} {
+      set upper [[[[$upper getFirstOutput] getInst] findITerm A] getNet]
+      set driver [$upper getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      lassign [[$driver getInst] getLocation] x y
+      if {abs($x - $leaf_x) + abs($y - $leaf_y) > $balance_reach} {
+        continue
+      }
+      set error [expr {abs([clock_arrival [sta_pin $driver]] - $wanted)}]
+      if {$best eq "" || $error < $best_error} {
+        set best $upper
+        set best_error $error
+      }
+    }
+    if {$best ne "" && $best_error < abs($delta)} {
+      lappend plan $leaf hang $best
+    }
+  }
+
+  # Edits, after every arrival of the round is read
+  foreach {inst action argument} $plan {
+    if {$action eq "hang"} {
+      set input [$inst findITerm A]
+      set old_net [$input getNet]
+      $input disconnect
+      $input connect $argument
+      remove_dead_buffers $old_net
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set net [$clock_pin getNet]
+    lassign [$inst getLocation] x y
+    for {set i 0} {$i < $argument} {incr i} {
+      set name "clkbuf_balance_[incr balance_buffers]"
+      set buffer [odb::dbInst_create $block $balance_master $name]
+      set output [odb::dbNet_create $block "${name}_clk"]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      $clock_pin disconnect
+      $clock_pin connect $output
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set net $output
+    }
+  }
+  puts [format "gate balancing round %d: %d of %d gates and leaves moved, clk_core median %.1f ps" \
+    $round [expr {[llength $plan] / 3}] [dict size $gate_times] [median [dict get $arrivals clk_core]]]
+  if {![llength $plan]} {
+    break
+  }
+}
+estimate_parasitics -placement
+
 # SETUP REPAIR
 # The test inputs stay held for setup, because a free scan enable adds shift paths at the core
 # period that no mode has.
