@@ -145,3 +145,21 @@ not produce the figure.
      - 0
      - 0
      - 8,020
+   * - :doc:`cts_2` (balanced gates)
+     - 8078d52
+     - clock tree
+     - +12.9
+     - 0
+     - +4.0
+     - \-
+     - \-
+     - 7,892
+   * - :doc:`cts_2` (balanced gates)
+     - 8078d52
+     - global route
+     - +12.1
+     - 0
+     - +10.0
+     - 0
+     - \-
+     - 7,903
