@@ -325,6 +325,10 @@ the starting utilisation of 52% of the outline less the keep-out need
 - Signals route on M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps
   across the core and over the macros (whose supply pins are on M4), and an
   M7 to M9 mesh. The block's supply pins are its M9 straps.
+- Pin access on M1 to M3 and the rails' via stacks crowd the lower layers, so
+  global routing leaves 60% of the M2 tracks, 50% of M3, 25% of M4 and 15%
+  above to the detailed router. At a flat quarter, most of the router's
+  markers were on M2 and M3 and it had not converged after two iterations.
 
 Clock tree
 ~~~~~~~~~~

@@ -37,7 +37,7 @@ signoff_1 unless it names another run.
 | Routing | M1 to M7, no marker | 0 markers after nine router iterations, 473,536 um | signoff_1 |
 | Static IR drop | at most 3% per rail | 2.79% VDD, 2.36% VSS (fed at the M9 pins) | signoff_1 |
 | Power | | 78.9 mW at TT on the sustained workload | signoff_1 |
-| DRC, LVS | no error beyond a stock block's | pass | signoff_1 |
+| DRC, LVS | no error beyond a stock block's | pass (the DRC deck on 85 of 425 windows, as the command samples) | signoff_1 |
 | Equivalence, RTL match, gate simulation, crossings, structure | pass | pass on the final netlist | signoff_1 |
 | Scan shift, four-state, floorplan | pass | pass | signoff_1 |
 | RTL coverage | 90% of lines and branches | 98.9% lines, 98.5% branches | bench |
