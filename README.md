@@ -122,7 +122,7 @@ falls at the bitmap register file. The supplies are ideal at those pins, so
 the top's own grid and bumps add to it.
 
 `make test` took 21 minutes on 8 threads from a clean clone of commit
-6899c7d, at the 20 that CI aims at, and its placement repeated the figures
+6899c7d (1,250 s, just above the 20 that CI aims at), and its placement repeated the figures
 of signoff_1 exactly. The scan shift simulation (about 5 minutes) runs in
 `make signoff`, not in CI.
 
