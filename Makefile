@@ -20,7 +20,7 @@ SCAN_SCRIPTS := $(wildcard flow/scan/*.tcl)
 KLAYOUT_VERSION := $(shell klayout -v 2>/dev/null)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn place cts grt route final views ci-flow early four-state four-state-negative targets scan-shift signoff test clean-flow FORCE
+.PHONY: synth floorplan pdn place cts grt route final views ci-flow ci-function early four-state four-state-negative targets scan-shift signoff test clean-flow FORCE
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -161,6 +161,9 @@ signoff: $(BUILD_DIR)/6_final.odb views
 	openroad -no_init -exit scripts/check_floorplan.tcl || status=1; \
 	exit $$status
 
+ci-function:
+	signoff run signoff/csch.toml --only lock,design,bench,coverage,mutants --out build/ci/function -j $(THREADS)
+
 early: $(BUILD_DIR)/4_place.odb
 	signoff run signoff/csch.toml --early $<
 
@@ -170,10 +173,9 @@ clean-flow:
 # TEST
 # What CI runs: the RTL and testbench checks of the sign-off command, the flow through placement
 # with its own checks, the early sign-off run on the placed database, the floorplan check and the
-# four-state simulation.
+# four-state simulation. The function checks read no flow output, so they run beside the flow.
 test:
-	signoff run signoff/csch.toml --only lock,design,bench,coverage,mutants --out build/ci/function -j $(THREADS)
-	$(MAKE) ci-flow
+	$(MAKE) --output-sync=target -j 2 ci-function ci-flow
 	signoff run signoff/csch.toml --early $(BUILD_DIR)/4_place.odb --out build/ci/early -j $(THREADS)
 	openroad -no_init -exit scripts/check_floorplan.tcl
 	$(MAKE) four-state four-state-negative
