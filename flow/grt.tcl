@@ -25,7 +25,9 @@ report_worst_slack -min -digits 1
 
 # REPAIR ON ROUTED WIRES
 # Repaired cells are legalised and their nets routed again incrementally after each step.
-repair_design
+# Extracted wires come out slower than the global-route estimate (scan inputs at 345 ps against
+# 320 ps in the first routed run), so slew and load are repaired with a margin.
+repair_design -slew_margin 15 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
