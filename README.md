@@ -55,7 +55,7 @@ Liberty is typical only and carries a 10% derate.
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, pin order, scan scripts |
 | `signoff/` | sign-off configuration, locked limits, open items |
-| `doc/` | specification (`plan.rst`), interface note, design review |
+| `doc/` | specification (`plan.rst`), interface note, integration notes, design review |
 | `runs/` | run table and run records |
 | `scripts/`, `tests/` | own checks: floorplan and scan, targets, scan shift and four-state simulations |
 
