@@ -163,3 +163,30 @@ not produce the figure.
      - 0
      - \-
      - 7,903
+   * - :doc:`repair_1` (on signoff_1)
+     - e0c7f0e
+     - repair on extracted wires, then a full re-route, stopped
+     - +11.2 (estimate)
+     - 0
+     - +10.1 (estimate)
+     - \-
+     - \-
+     - \-
+   * - :doc:`signoff_2` (global route)
+     - 5401d7a
+     - global route
+     - +10.1
+     - 0
+     - +9.8
+     - 0
+     - \-
+     - 7,907
+   * - :doc:`signoff_2` (sign-off run)
+     - 5401d7a
+     - final, whole sign-off run
+     - +10.2
+     - 0
+     - -4.6
+     - 0
+     - 0
+     - 7,907

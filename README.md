@@ -9,39 +9,35 @@ per-class group summaries and weighted round robin, paces grants through token
 buckets into a 128x64 output queue, and limits the credit in flight from the
 receive-buffer depth. The flat block `csch` has eleven SRAM macros.
 
-![csch after routing and fill](runs/signoff_1/layout.png)
+![csch after routing and fill](runs/signoff_2/layout.png)
 
-The design is **not signed off**. The first whole sign-off run, on the
-routed design of commit e0c7f0e, passed 25 checks and failed three: setup
-slack, port-register skew and slew (signoff_1). Those misses and one of the
-project's own checks stand in `signoff/pending`. Since then the clock-tree
-stage balances the clock gates (cts_2), which met setup and hold at global
-route. That tree has not been routed in detail yet, so the table gives
-signoff_1 unless it names another run.
+The design is **not signed off**. The second whole sign-off run, on the
+routed design of commit 5401d7a with the balanced clock tree, passed 25
+checks and failed one: hold at FF misses by 4.6 ps on 4 endpoints
+(signoff_2). That miss and one of the project's own checks stand in
+`signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 1,205 ps at SS, 36 ps uncertainty, 5% OCV | WNS -38.9 ps, TNS -117.8 ps, 13 endpoints | signoff_1 |
-| | | WNS +12.1 ps, TNS 0 (global-route parasitics, balanced tree) | cts_2 |
-| Hold | at SS and FF, 8 ps uncertainty | +7.6 ps SS, +1.8 ps FF | signoff_1 |
-| Port-register skew | within 5% of the period of the mean arrival | 61.9 ps at SS against 60.25 ps, one of 148 registers | signoff_1 |
-| | | 37.5 ps spread at SS (placement parasitics, balanced tree) | cts_2 |
-| Slew | 320 ps (Liberty) | 3 pins over at SS, worst 345.5 ps | signoff_1 |
+| Core clock, setup | 1,205 ps at SS, 36 ps uncertainty, 5% OCV | WNS +10.2 ps, TNS 0 | signoff_2 |
+| Hold | at SS and FF, 8 ps uncertainty | +10.3 ps SS, -4.6 ps FF (4 endpoints) | signoff_2 |
+| Port-register skew | within 5% of the period of the mean arrival | 34.0 ps at SS against 60.25 ps | signoff_2 |
+| Slew, capacitance | Liberty limits (320 ps) | none over, worst 307.6 ps at SS | signoff_2 |
 | Sustained throughput | 1,000 grants per 1,000 cycles | 1,000 (`FIGURE grants_per_kcycle`) | bench, workload |
 | Lone sender re-grant | at most 7 cycles | 6 cycles | bench, lone |
-| Cells | about 45,000 | 55,607 synthesised, 56,569 placed | rtl_freeze, signoff_1 |
+| Cells | about 45,000 | 55,607 synthesised, 55,481 placed | rtl_freeze, signoff_2 |
 | `NUM_CLASSES` | 4 to 12, planned 8 | 4 | synth_classes |
-| Starting utilisation | 52% of the outline less the keep-out | 52.1% | signoff_1 |
-| SLVT share | at most 25% of cells | 14.5% | signoff_1 |
-| Clock insertion and skew (plan budgets) | 400 ps and 60 ps at SS | 568.5 ps and 180.0 ps | signoff_1 |
-| Routing | M1 to M7, no marker | 0 markers after nine router iterations, 473,536 um | signoff_1 |
-| Static IR drop | at most 3% per rail | 2.79% VDD, 2.36% VSS (fed at the M9 pins) | signoff_1 |
-| Power | | 78.9 mW at TT on the sustained workload | signoff_1 |
-| DRC, LVS | no error beyond a stock block's | pass (the DRC deck on 85 of 425 windows, as the command samples) | signoff_1 |
-| Equivalence, RTL match, gate simulation, crossings, structure | pass | pass on the final netlist | signoff_1 |
-| Scan shift, four-state, floorplan | pass | pass | signoff_1 |
+| Starting utilisation | 52% of the outline less the keep-out | 52.1% | signoff_2 |
+| SLVT share | at most 25% of cells | 14.7% | signoff_2 |
+| Clock insertion and skew (plan budgets) | 400 ps and 60 ps at SS | 537.6 ps and 102.2 ps; 43.5 ps over port registers | signoff_2 |
+| Routing | M1 to M7, no marker | 0 markers after seven router iterations, 472,498 um | signoff_2 |
+| Static IR drop | at most 3% per rail | 2.79% VDD, 2.36% VSS (fed at the M9 pins) | signoff_2 |
+| Power | | 79.0 mW at TT on the sustained workload | signoff_2 |
+| DRC, LVS | no error beyond a stock block's | pass (the DRC deck on 85 of 425 windows, as the command samples) | signoff_2 |
+| Equivalence, RTL match, gate simulation, crossings, structure | pass | pass on the final netlist | signoff_2 |
+| Scan shift, four-state, floorplan | pass | pass | signoff_2 |
 | RTL coverage | 90% of lines and branches | 98.9% lines, 98.5% branches | bench |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | signoff_1 |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | signoff_2 |
 
 Figures that rest on the macros' timing are estimates, because the SRAM
 Liberty is typical only and carries a 10% derate.
@@ -80,8 +76,8 @@ connections, `signoff run --early` on the placed database, the floorplan and
 scan check, and the four-state simulation with its negative run. Each stage
 keeps a hash of its inputs, so it is redone when an input's content changes.
 `THREADS` (default 8) pins the thread count, and `ROUTE_THREADS` (default
-12) that of the detailed router, which runs alone and takes about two and a
-half hours. `ROUTE_END_ITERATION` stops the router early, for a run that
+12) that of the detailed router, which runs alone and takes about two
+hours. `ROUTE_END_ITERATION` stops the router early, for a run that
 must end in time. `make signoff SIGNOFF_ARGS=--record` renews
 `runs/signoff.csv`, which the command writes and its `record` check reads.
 
@@ -101,30 +97,31 @@ with the locked macro powers.
 
 ## Open items
 
-`signoff/pending` lists every miss of signoff_1, and the whole run gives
+`signoff/pending` lists every miss of signoff_2, and the whole run gives
 SIGNOFF OPEN with it:
 
-- Setup misses by 38.9 ps on 13 endpoints, the enables of bank clock
-  gates, whose clock pins the unbalanced tree clocks early.
-- One port register clocks 61.9 ps before the mean of the port registers at
-  SS, against 60.25 ps.
-- Three pins exceed the 320 ps slew limit at SS, by up to 25.5 ps. No timing
-  repair has run on the routed database yet.
-- The target check finds clock insertion up to 568.5 ps and skew of 180 ps
-  at SS, against the plan's budgets of 400 ps and 60 ps.
+- Hold at FF misses by 4.6 ps on 4 of 18,372 endpoints in both modes: a
+  shift link whose capture clock arrives 41 ps late, an `rxbuf_depth`
+  input, a `scan_in` input and a bank-to-scheduler path. Global route had
+  left +9.8 ps with estimated wires, and the flow repairs hold only before
+  detailed routing.
+- The target check finds clock insertion up to 537.6 ps and skew of 102.2
+  ps over all registers at SS, against the plan's budgets of 400 ps and 60
+  ps. The port registers (43.5 ps) and the skew at FF (58.3 ps) are within
+  60 ps.
 
-Gate balancing (cts_2) is the fix for the first two and part of the last.
-It met setup and hold at global route but has not been routed, so it has no
-sign-off run yet. Hold at FF passes by 1.8 ps, on an input path from
-`rxbuf_depth`, so it has little margin. Static IR drop is 2.79% on VDD with
+A repair on the routed database in a session of its own made the router
+route the whole design again (repair_1), so the fix for the hold miss is a
+repair inside the route stage, after the router and before fill. Hold at
+TT passes by 2.9 ps on the same input. Static IR drop is 2.79% on VDD with
 the supply fed at the M9 pins of the block, close to the 3% limit, and
 falls at the bitmap register file. The supplies are ideal at those pins, so
 the top's own grid and bumps add to it.
 
-`make test` took 21 minutes on 8 threads from a clean clone of commit
-6899c7d (1,250 s, just above the 20 that CI aims at), and its placement repeated the figures
-of signoff_1 exactly. The scan shift simulation (about 5 minutes) runs in
-`make signoff`, not in CI.
+`make test` runs the sign-off command's function checks beside the flow
+through placement. A clean clone of commit 9612334 passed it in 1,176 s at
+3 threads, beside a detailed route. The scan shift simulation (about 5
+minutes) runs in `make signoff`, not in CI.
 
 The run names in the table are records under `runs/`, and `runs/index.rst`
 lists them with their commits.
