@@ -95,6 +95,15 @@ command does not measure:
 Static IR drop is the sign-off command's own check, at the workload's power
 with the locked macro powers.
 
+## RTL freeze
+
+The RTL is frozen at commit 3eef8ef. A later RTL change needs a reason from
+a report, a review finding or a failing test, and the ECO revision changes
+the bank port arbiter through a patch of its own, leaving this RTL as it
+is. The run record `rtl_freeze` gives the synthesised cell area, the macro
+area and the outline that 52% starting utilisation gives. No RTL file has
+changed since that commit.
+
 ## Open items
 
 `signoff/pending` lists every miss of signoff_2, and the whole run gives
