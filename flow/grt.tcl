@@ -30,13 +30,14 @@ report_worst_slack -min -digits 1
 # Repaired cells are legalised and their nets routed again incrementally after each step.
 # Extracted wires come out slower than the global-route estimate (scan inputs at 345 ps against
 # 320 ps in the first routed run), so slew and load are repaired with a margin.
-repair_design -slew_margin 15 -cap_margin 10
+set_max_fanout $max_fanout [current_design]
+repair_design -slew_margin 20 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $setup_margin_before_route -repair_tns 100 -verbose
 
 # Hold is repaired with the test inputs free, as after the clock tree.
 unset_case_analysis [get_ports {scan_en scan_mode}]

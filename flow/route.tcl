@@ -38,13 +38,16 @@ read_constraints constraints/func.sdc
 
 set setup_slack [worst_slack -corner slow -max]
 set hold_slack [expr {min([worst_slack -corner slow -min], [worst_slack -corner fast -min])}]
-puts [format "extracted before repair: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
+set slew_violations [sta::max_slew_violation_count]
+puts [format "extracted before repair: setup %.1f ps, hold %.1f ps, %d pins over the slew limit" \
+  $setup_slack $hold_slack $slew_violations]
 
 # REPAIR ON EXTRACTED WIRES
-# Only when the extracted wires leave a violation. The repair stays in the router's session, because
-# the router then takes only the nets that the repair changed, where a new session routes all again.
+# Only when the extracted wires leave a violation. The repair stays in the router's session, where
+# the router's second call keeps the routed nets. It still passes over every tile once, which took
+# about 40 minutes in signoff_3, so the margins before routing aim to leave nothing to repair.
 set repaired_nets 0
-if {$setup_slack < 0.0 || $hold_slack < 0.0} {
+if {$setup_slack < 0.0 || $hold_slack < 0.0 || $slew_violations > 0} {
   set nets_before [llength [$block getNets]]
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10

@@ -136,6 +136,12 @@ set hold_margin 10
 # Hold at FF on the global-route estimate came out up to 16 ps better than on the extracted
 # wires of the same layout, so the repair before routing keeps more.
 set hold_margin_before_route 20
+# Setup on the extracted wires came out 5 ps under the global-route estimate (signoff_3).
+set setup_margin_before_route 20
+# High-fanout nets are split before routing. In signoff_3 a filter-shift register net with 160
+# loads and the scan enable branch to the group-class clock gates came out at up to 369 ps of
+# slew on extracted wires, about a third above the estimate, while every split net passed.
+set max_fanout 40
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # ROUTING
