@@ -159,6 +159,7 @@ signoff: $(BUILD_DIR)/6_final.odb views
 	$(MAKE) four-state || status=1; \
 	$(MAKE) four-state-negative || status=1; \
 	openroad -no_init -exit scripts/check_floorplan.tcl || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 ci-function:
@@ -192,6 +193,51 @@ $(ECO_DIR)/1_synth.v: $(ECO_DIR)/1_synth.hash
 	@grep "^CELL COUNT" $(ECO_DIR)/1_synth.log
 
 eco-synth: $(ECO_DIR)/1_synth.v
+
+# ECO LAYOUT
+# The ECO stage starts from the base revision's final layout, netlist and chain file, and writes the
+# routed and filled ECO revision into its own folder. The final stage and the views then run there
+# with the base revision's scripts.
+$(ECO_DIR)/6_2_route.hash: $(BUILD_DIR)/6_final.odb $(ECO_DIR)/1_synth.v FORCE
+	$(call input_hash,$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/scan_chains.txt $(ECO_DIR)/1_synth.v flow/eco.tcl flow/eco_netlist.tcl flow/extract.tcl flow/summary.tcl flow/settings.tcl constraints/*.sdc /opt/signoff/sdc.tcl,$(VT_LIST) $(OPENROAD_VERSION) $(ROUTE_THREADS) $(ROUTE_END_ITERATION))
+
+$(ECO_DIR)/6_2_route.odb: $(ECO_DIR)/6_2_route.hash
+	BASE_DIR=$(BUILD_DIR) BUILD_DIR=$(ECO_DIR) THREADS=$(ROUTE_THREADS) openroad -no_init -exit flow/eco.tcl > $(ECO_DIR)/6_2_route.log 2>&1 || { tail -20 $(ECO_DIR)/6_2_route.log; exit 1; }
+	@sed -n '1,8p' $(ECO_DIR)/6_eco.rpt
+
+$(ECO_DIR)/6_final.hash: $(ECO_DIR)/6_2_route.odb FORCE
+	$(call input_hash,$< flow/final.tcl flow/stream_gds.py flow/render_gds.py flow/summary.tcl flow/settings.tcl constraints/*.sdc /opt/signoff/sdc.tcl,$(VT_LIST) $(OPENROAD_VERSION) $(KLAYOUT_VERSION))
+
+$(ECO_DIR)/6_final.odb: $(ECO_DIR)/6_final.hash
+	BUILD_DIR=$(ECO_DIR) openroad -no_init -exit flow/final.tcl > $(ECO_DIR)/6_final.log 2>&1 || { tail -20 $(ECO_DIR)/6_final.log; exit 1; }
+	@cat $(ECO_DIR)/6_final.summary
+
+$(ECO_DIR)/views.hash: $(ECO_DIR)/6_final.odb FORCE
+	$(call input_hash,$< flow/views.tcl flow/abstract.tcl flow/settings.tcl,$(VT_LIST) $(OPENROAD_VERSION))
+
+$(ECO_DIR)/views/csch_%.lib: $(ECO_DIR)/views.hash
+	BUILD_DIR=$(ECO_DIR) CORNER=$* openroad -no_init -exit flow/views.tcl > $(ECO_DIR)/views_$*.log 2>&1 || { tail -20 $(ECO_DIR)/views_$*.log; exit 1; }
+
+$(ECO_DIR)/views/csch.lef: $(ECO_DIR)/views.hash
+	BUILD_DIR=$(ECO_DIR) openroad -no_init -exit flow/abstract.tcl > $(ECO_DIR)/views_lef.log 2>&1 || { tail -20 $(ECO_DIR)/views_lef.log; exit 1; }
+
+.PHONY: eco-route eco-final eco-views eco-signoff
+eco-route: $(ECO_DIR)/6_2_route.odb
+eco-final: $(ECO_DIR)/6_final.odb
+eco-views: $(ECO_DIR)/views/csch_slow.lib $(ECO_DIR)/views/csch_fast.lib $(ECO_DIR)/views/csch.lef
+
+# The ECO revision's sign-off run and the project's own checks on its layout: targets, the scan
+# shift through every chain with the new flops, the four-state simulation of the patched RTL and
+# the floorplan check on the final database.
+eco-signoff: $(ECO_DIR)/6_final.odb eco-views
+	status=0; \
+	signoff run signoff/csch_eco.toml --out build/signoff/csch_eco -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	BUILD_DIR=$(ECO_DIR) openroad -no_init -exit scripts/check_targets.tcl > $(ECO_DIR)/check_targets.log 2>&1 || status=1; \
+	grep -E '^(ok|MISS|TARGETS|      )' $(ECO_DIR)/check_targets.log || tail -20 $(ECO_DIR)/check_targets.log; \
+	tclsh tests/scan_shift/run.tcl $(ECO_DIR)/6_final.odb $(ECO_DIR)/scan_chains.txt $(ECO_DIR)/scan_shift || status=1; \
+	tclsh tests/four_state/run.tcl $(ECO_DIR)/four_state $(ECO_DIR)/src/rtl/csch_bank_arbiter.sv || status=1; \
+	BUILD_DIR=$(ECO_DIR) FLOORPLAN_ODB=$(ECO_DIR)/6_final.odb openroad -no_init -exit scripts/check_floorplan.tcl || status=1; \
+	exit $$status
 
 eco-function: eco-rtl
 	signoff run signoff/csch_eco.toml --only lock,design,bench --out build/ci/eco_function -j $(THREADS)

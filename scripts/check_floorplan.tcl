@@ -4,7 +4,7 @@ $settings eval [list source flow/settings.tcl]
 set build_dir [$settings eval {set build_dir}]
 
 if {[ord::get_db_block] eq "NULL"} {
-  read_db $build_dir/4_place.odb
+  read_db [expr {[info exists ::env(FLOORPLAN_ODB)] ? $::env(FLOORPLAN_ODB) : "$build_dir/4_place.odb"}]
 }
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]

@@ -1,19 +1,22 @@
-include = "signoff/csch.limits.toml"
+include = ["signoff/csch.limits.toml", "signoff/csch.common.toml"]
+name = "csch_eco"
 design = "eco/design.json"
 patience = 4
 
 [files]
 synth = "build/csch_eco/1_synth.v"
+odb = "build/csch_eco/6_final.odb"
+gds = "build/csch_eco/6_final.gds"
 
-# MACROS
-[[macro]]
-name = "fakeram_256x128"
-model = ["tb/macros/fakeram_256x128.v"]
+# FROZEN BASE LAYOUT
+# The clock tree, the macros and every placed cell stay. The new flops join existing clock leaves,
+# and the old arbiter cells that the patched module no longer has are removed.
+[frozen]
+start = "build/csch/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["tb/macros/fakeregfile_64x64.v"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["tb/macros/fakeregfile_128x64.v"]
+# ECO SIZE
+[[goal]]
+figure = "eco_cells_added_and_moved"
+value = "cells_added + cells_moved"
+max = 400
