@@ -29,7 +29,8 @@ report_worst_slack -min -digits 1
 # REPAIR ON ROUTED WIRES
 # Repaired cells are legalised and their nets routed again incrementally after each step.
 # Extracted wires come out slower than the global-route estimate (scan inputs at 345 ps against
-# 320 ps in the first routed run), so slew and load are repaired with a margin.
+# 320 ps in the first routed run), so slew and load are repaired with a margin, and the nets with
+# the most loads are split.
 set_max_fanout $max_fanout [current_design]
 repair_design -slew_margin 20 -cap_margin 10
 global_route -start_incremental

@@ -35,7 +35,6 @@ write_db $build_dir/4_1_global.odb
 unset_case_analysis [get_ports {scan_en scan_mode}]
 estimate_parasitics -placement
 buffer_ports
-set_max_fanout $max_fanout [current_design]
 repair_design
 
 # DETAILED PLACEMENT

@@ -43,11 +43,14 @@ puts [format "extracted before repair: setup %.1f ps, hold %.1f ps, %d pins over
   $setup_slack $hold_slack $slew_violations]
 
 # REPAIR ON EXTRACTED WIRES
-# Only when the extracted wires leave a violation. The repair stays in the router's session, where
-# the router's second call keeps the routed nets. It still passes over every tile once, which took
-# about 40 minutes in signoff_3, so the margins before routing aim to leave nothing to repair.
+# Only when the extracted wires leave a timing violation. Slew is counted but starts no repair,
+# because repair_design sizes from its own wire estimate, not from the SPEF. On signoff_3's routed
+# database its buffers left all 105 extracted slew violations in place. The repair stays in the
+# router's session, where the router's second call keeps the routed nets. It still passes over
+# every tile once, which took about 40 minutes in signoff_3, so the margins before routing aim to
+# leave nothing to repair.
 set repaired_nets 0
-if {$setup_slack < 0.0 || $hold_slack < 0.0 || $slew_violations > 0} {
+if {$setup_slack < 0.0 || $hold_slack < 0.0} {
   set nets_before [llength [$block getNets]]
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10

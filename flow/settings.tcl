@@ -138,10 +138,11 @@ set hold_margin 10
 set hold_margin_before_route 20
 # Setup on the extracted wires came out 5 ps under the global-route estimate (signoff_3).
 set setup_margin_before_route 20
-# High-fanout nets are split before routing. In signoff_3 a filter-shift register net with 160
-# loads and the scan enable branch to the group-class clock gates came out at up to 369 ps of
-# slew on extracted wires, about a third above the estimate, while every split net passed.
-set max_fanout 40
+# The few nets above 80 loads are split before routing. In signoff_3 a filter-shift register net
+# with 152 loads and a scan enable branch with 84 came out at up to 369 ps of slew on extracted
+# wires, on their resistance, while the estimate kept them under the repair's margin. A limit of
+# 40 at placement split 180 nets, many on the one-cycle group loop, and cost 35 ps of setup.
+set max_fanout 80
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # ROUTING
