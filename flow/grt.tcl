@@ -33,6 +33,10 @@ report_worst_slack -min -digits 1
 # the most loads are split.
 set_max_fanout $max_fanout [current_design]
 repair_design -slew_margin 20 -cap_margin 10
+
+# The fanout split drives each part with the smallest buffer and does not check its slew. On
+# signoff_4's clock-tree database it left 324 pins at up to 512 ps, which a second pass cleared.
+repair_design -slew_margin 20 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

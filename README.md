@@ -73,9 +73,11 @@ sign-off.
 ```
 make test                 # what CI runs
 make synth floorplan pdn place cts grt route final views
-make signoff              # the whole sign-off run and the own checks, from the final stage
+make signoff              # both revisions: sign-off runs and own checks, from a clean checkout
 make early                # signoff --early on the placed database
 make eco-function eco-bank-check   # the ECO revision's bench and its bank port check
+make eco-route eco-final eco-views # the ECO revision's layout on the base revision's final database
+make eco-signoff          # the ECO revision's sign-off run and own checks
 ```
 
 `make test` runs the sign-off command on the RTL and testbench (lock, design,
@@ -108,9 +110,18 @@ reports the paths through the bank port arbiters, which the ECO changes.
 
 The ECO revision changes the bank port rule through the patches in `eco/`,
 which `make eco-rtl` applies to a copy under `build/csch_eco`, so the base
-revision's RTL and testbench stay as they are. Its function side is in
-place and runs in `make test`. Its layout script and its sign-off on the
-routed base database are not done yet.
+revision's RTL and testbench stay as they are. Its bench runs in `make
+test`. `make eco-route` runs `flow/eco.tcl` on the base revision's final
+database: it replaces the eight bank port arbiters by the cells of the
+patched netlist, places the new cells beside their banks, hangs the new
+flops on existing clock leaves and stitches them into the nearest scan
+chain, routes the changed nets, repairs only the ECO's own paths, fills, and
+reports the cells added, removed, resized and moved and the nets routed
+again (`build/csch_eco/6_eco.rpt`). `make eco-signoff` runs
+`signoff/csch_eco.toml`, which holds the frozen base layout and a goal of at
+most 400 cells added and moved, and the project's own checks on the ECO
+layout. `make signoff` runs the base revision's sign-off first and then
+these.
 
 ## RTL freeze
 
