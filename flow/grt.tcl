@@ -47,7 +47,10 @@ repair_timing -setup -setup_margin $setup_margin_before_route -repair_tns 100 -v
 # Hold is repaired with the test inputs free, as after the clock tree.
 unset_case_analysis [get_ports {scan_en scan_mode}]
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin_before_route -verbose
+# In signoff_4 the 5,462 hold buffers and their legalisation took setup from +20.1 ps to +1.4 ps
+# on the estimate, and the extracted wires then gave -9.5 ps, so the hold repair keeps the flow's
+# setup margin.
+repair_timing -hold -hold_margin $hold_margin_before_route -setup_margin $setup_margin -verbose
 set_dont_use $hold_cells
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
