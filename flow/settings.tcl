@@ -136,13 +136,15 @@ set hold_margin 10
 # Hold at FF on the global-route estimate came out up to 16 ps better than on the extracted
 # wires of the same layout, so the repair before routing keeps more.
 set hold_margin_before_route 20
-# Setup on the extracted wires came out 5 ps under the global-route estimate (signoff_3).
+# Setup on the extracted wires came out 5 ps (signoff_3) to 11 ps (signoff_4) under the
+# global-route estimate.
 set setup_margin_before_route 20
-# The few nets above 80 loads are split before routing. In signoff_3 a filter-shift register net
-# with 152 loads and a scan enable branch with 84 came out at up to 369 ps of slew on extracted
-# wires, on their resistance, while the estimate kept them under the repair's margin. A limit of
-# 40 at placement split 180 nets, many on the one-cycle group loop, and cost 35 ps of setup.
-set max_fanout 80
+# The one net above 100 loads is split before routing. In signoff_3 that filter-shift register net
+# (152 loads) came out at up to 369 ps of slew on extracted wires, on its resistance, while the
+# estimate kept it under the repair's margin. A limit of 80 in signoff_4 also split the half select
+# of the banks' result stages, and the worst path there (-9.5 ps) ran through one of its buffers,
+# 149 ps of slew into 80 loads.
+set max_fanout 100
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # ROUTING
