@@ -2,16 +2,31 @@ Integration notes
 =================
 
 The block ``csch`` is a flat hard macro, 244.62 x 163.08 um, with its pins on
-the die edge and its supply on M9. This note gives what the chip top needs to
-place, connect, time and check it. The ports and the register map are in the
-interface note, and the floorplan and clocking in the plan.
+the die edge and its supply on M9. It ships in two revisions with the same
+outline, pins, clock tree and macros:
+
+- the base revision, in which a grant-path access always wins its bank over
+  a waiting request update;
+- the ECO revision, in which a request update wins once its bank's conflict
+  queue holds three of its four entries (interface note, section Scheduling
+  rules). It is made by a layout script on the base revision's routed
+  database, which replaces the eight bank port arbiters and adds 16 scan
+  flops. Its layout has not been completed yet, so the figures below are the
+  base revision's unless a column says otherwise.
+
+The two revisions are meant to be interchangeable at the top: the ECO keeps
+the ports, pins, outline, clock tree and macros, and its sign-off
+configuration holds it to that. This note gives what the chip top needs to
+place, connect, time and check the block. The ports and the register map are
+in the interface note, and the floorplan and clocking in the plan.
 
 Hand-off views
 --------------
 
-``make views`` writes the views of the final layout to
-``build/csch/views/``. They are rebuilt from a clean checkout and are not
-kept in the repository.
+``make views`` writes the base revision's views to ``build/csch/views/``, and
+``make eco-views`` the ECO revision's to ``build/csch_eco/views/`` (after the
+base revision's final stage and the ECO stage). Both are rebuilt from a clean
+checkout and are not kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +40,8 @@ kept in the repository.
      - abstract: outline, pins, M9 supply pins, obstructions on the layers
        that the block uses
    * - ``csch_slow.lib``, ``csch_fast.lib``
-     - timing models at SS (0.63 V, 100 C) and FF, from the extracted layout
+     - timing models at SS (0.63 V, 100 C) and FF, each written in a session
+       with only its own corner loaded and from an SDC without driving cells
    * - ``csch.v``
      - netlist without taps and fill
    * - ``csch.spef``
@@ -33,17 +49,59 @@ kept in the repository.
    * - ``csch.sdc``
      - functional constraints as the block was closed
 
-The macros have a typical view only, so the timing models carry the macros'
-10% derate and are estimates on every path through a macro.
+The SDC stands alone. Its port budgets are numbers, each with the register
+clock pin that it counts from as ``-reference_pin``, so it sources no
+script. The macros have a typical view only, so the timing models carry the
+macros' 10% derate and are estimates on every path through a macro.
+
+Pins
+----
+
+Pins sit on the die edge in the order of ``flow/csch.pins``, spread evenly
+over their span and centred on the routing tracks. Spans are measured from
+the south-west corner, along the edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Span (um)
+     - Pins, in order
+   * - west
+     - M4
+     - 19.57 to 91.32, south to north
+     - ``req_valid``, ``req_ready``, ``req_data[0]`` to ``req_data[63]``
+   * - east
+     - M4
+     - 19.57 to 91.32, south to north
+     - ``grant_ready``, ``grant_valid``, ``grant_data[0]`` to ``grant_data[63]``
+   * - south
+     - M5
+     - 14.68 to 73.39, west to east
+     - ``scan_en``, ``scan_mode``, ``scan_in[0]`` to ``scan_in[7]``,
+       ``scan_out[0]`` to ``scan_out[7]``
+   * - south
+     - M5
+     - 95.40 to 97.85, west to east
+     - ``clk_core``, ``rst_core_n``
+   * - south
+     - M5
+     - 117.42 to 171.23, west to east
+     - ``rxbuf_depth[0]`` to ``rxbuf_depth[23]``
+   * - north
+     - M5
+     - 9.78 to 117.42, west to east
+     - ``csr_req``, ``csr_we``, ``csr_addr[0]`` to ``csr_addr[15]``,
+       ``csr_wdata[0]`` to ``csr_wdata[31]``, ``clk_csr``, ``rst_csr_n``,
+       ``csr_ack``, ``csr_rdata[0]`` to ``csr_rdata[31]``
+
+The top should place the block so that the receive parser lies west, the
+transmit scheduler east and the register bus north.
 
 Placement and routing
 ---------------------
 
-- Pins sit on the die edge in the order of ``flow/csch.pins``: requests on
-  the west edge (M4), grants on the east edge (M4), the buffer depth, clock,
-  reset and scan ports on the south edge (M5), and the register port on the
-  north edge (M5). The top should place the block so that the receive parser
-  lies west, the transmit scheduler east and the register bus north.
 - The north-east corner, 59.94 x 39.96 um, is kept free of cells and of M1 to
   M4 for the die's process and thermal monitor and its analog routing. M5 and
   above cross the corner.
@@ -58,10 +116,27 @@ Power
 -----
 
 ``VDD`` and ``VSS`` are M9 straps, 1.6 um wide at a 21.6 um pitch, across the
-whole block. The top connects its grid to every strap. The static IR figure
-of the block (see the README) is taken with ideal supplies at those straps,
-so the top's own grid and bump drop add to it, and the two together must
-stay within the specification's 3% per rail.
+whole block. The top connects its grid to every strap. The block's static IR
+drop is taken with ideal supplies at those straps, at the sustained
+workload's power and the specification's macro powers (4 mW for each bank,
+2 mW for each register file):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Base revision (signoff_3)
+     - ECO revision
+   * - ``VDD``
+     - 2.79% (0.79% at the bank port arbiters)
+     - no layout yet
+   * - ``VSS``
+     - 2.37%
+     - no layout yet
+
+The top's own grid and bump drop add to these figures, and the two together
+must stay within the specification's 3% per rail. The top therefore has
+what the table leaves of 3% on each rail.
 
 Clocks and resets
 -----------------
@@ -79,24 +154,48 @@ Clocks and resets
      - 200 MHz, asynchronous to ``clk_core``
      - the register port
 
-- Both clocks are balanced inside the block. The timing models carry the
-  insertion delay in their arcs, so the top balances to the block's clock
-  pins as it does to any other clock sink.
-- The SDC sets the port budgets against the mean clock arrival at the
-  block's registers, through the ``at_mean_arrival`` procedure that the
-  sign-off command provides, so it needs the propagated clock tree.
+Both clocks are balanced inside the block. The timing models carry the
+insertion delay in their arcs, so the top balances to the block's clock pins
+as it does to any other clock sink. The mean insertion delay at the port
+registers, from the clock pin on extracted wires, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk_core``
+     - 425 ps
+     - 305 ps
+     - 238 ps
+   * - ``clk_csr``
+     - 179 ps
+     - 127 ps
+     - 98 ps
+
+These are the base revision's figures from the sign-off run of signoff_3.
+The layout of signoff_4 has the same clock tree scripts but no sign-off
+figures yet.
+
+The ECO revision keeps the base revision's clock tree. Its 16 new flops hang
+on existing leaf nets of ``clk_core``.
+
 - ``rst_core_n`` and ``rst_csr_n`` are active low and may be asserted at any
   time. They are released inside the block through two-stage synchronisers
   on their own clocks, so the top needs no synchronous release. After a core
   reset the block clears its sender state for 260 core cycles, and
   ``req_ready`` stays low until then (interface note, section Resets).
+- In the ECO revision a core reset also clears the bank port arbiters'
+  starvation counts.
 
 Port budgets
 ------------
 
 Each budget is the input and output delay of a port group, the part of the
 period that the top may spend outside the block, counted from the mean clock
-arrival at the block's registers.
+arrival at the block's registers. They are the same in both revisions.
 
 .. list-table::
    :header-rows: 1
@@ -129,10 +228,36 @@ and ``grant_ready`` goes only into the skid buffer there.
 Test
 ----
 
-The block has full scan with eight chains, seven on ``clk_core`` (1,190 or
-1,191 flops each) and one on ``clk_csr`` (85 flops), so no chain crosses a
-clock domain. ``scan_en`` selects shift and opens every clock gate, and
-``scan_mode`` takes the resets to the registers past their synchronisers.
-Shift runs at 100 MHz on both
-clocks, and the tester drives and samples the scan ports at 30% of the shift
-period. In functional use both test inputs are held low.
+The block has full scan with eight chains, seven on ``clk_core`` and one on
+``clk_csr``, so no chain crosses a clock domain. The ECO stitches each new
+flop into the ``clk_core`` chain that passes nearest, so its chain lengths
+differ from the base revision's (signoff_4's chain file):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Ports
+     - Flops, base revision
+   * - 0 to 5
+     - ``clk_core``
+     - ``scan_in[0]`` to ``scan_in[5]``, ``scan_out[0]`` to ``scan_out[5]``
+     - 1,191 each
+   * - 6
+     - ``clk_core``
+     - ``scan_in[6]``, ``scan_out[6]``
+     - 1,192
+   * - 7
+     - ``clk_csr``
+     - ``scan_in[7]``, ``scan_out[7]``
+     - 85
+
+The ECO revision adds 16 flops, two beside each bank, to the ``clk_core``
+chains, and its chain file gives their places.
+
+``scan_en`` selects shift and opens every clock gate, and ``scan_mode`` takes
+the resets to the registers past their synchronisers. Shift runs at 100 MHz
+on both clocks, and the tester drives and samples the scan ports at 30% of
+the shift period. In functional use both test inputs are held low. The chain
+order of each revision is written to ``scan_chains.txt`` in its build folder.

@@ -235,3 +235,66 @@ not produce the figure.
      - 0
      - \-
      - 8,582
+   * - :doc:`signoff_4` (placement, nets over 40 loads split)
+     - 983b5ed
+     - placement; stopped in the clock tree stage
+     - -123.8
+     - -62,055
+     - +33.0
+     - \-
+     - \-
+     - \-
+   * - :doc:`signoff_4` (placement)
+     - f25dd6d
+     - placement
+     - -24.4
+     - -81.5
+     - +33.0
+     - \-
+     - \-
+     - 7,710
+   * - :doc:`signoff_4` (clock tree)
+     - f25dd6d
+     - clock tree
+     - -5.0
+     - -11.6
+     - +2.9
+     - \-
+     - \-
+     - 7,967
+   * - :doc:`signoff_4` (global route)
+     - f25dd6d
+     - global route, nets over 80 loads split, hold repaired with 20 ps margin
+     - +1.4
+     - 0
+     - +19.4
+     - 0
+     - \-
+     - 8,541
+   * - :doc:`signoff_4` (route, extracted)
+     - f25dd6d
+     - detailed route, extracted before the stage's repair; its second router call was still running
+     - -9.5
+     - -24.3
+     - -1.8
+     - 0
+     - 0
+     - 8,541
+   * - :doc:`eco_route_1` (A)
+     - eeab689
+     - ECO stage on signoff_2's routed database, router's first iteration
+     - \-
+     - \-
+     - \-
+     - \-
+     - 2,078
+     - \-
+   * - :doc:`eco_route_1` (B)
+     - eeab689 and a wider rip-up
+     - ECO stage, router's first iteration
+     - \-
+     - \-
+     - \-
+     - \-
+     - 2,531
+     - \-

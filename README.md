@@ -11,41 +11,44 @@ receive-buffer depth. The flat block `csch` has eleven SRAM macros.
 
 ![csch after routing and fill](runs/signoff_3/layout.png)
 
-The design is **not signed off**. The third whole sign-off run (signoff_3)
-closed the hold miss of signoff_2: hold now holds at SS, TT and FF in both
-modes on extracted wires. It fails two other checks by small margins:
-setup at SS by 2.8 ps on one bank result path, and slew on 33 pins at SS
-(worst 332 ps against 320 ps). That run's layout was routed by the
-committed flow but filled without the route stage's own repair on the
-extracted wires, which would have fixed both: the router's second call in
-that stage routes every tile again, and it was stopped to land in time.
-`signoff/pending` lists every miss with its figure.
+The design is **not signed off**, in either revision. The last whole
+sign-off run of the base revision is signoff_3 (RTL 41abc1d): it passes hold
+at every corner, DRC, LVS, equivalence, IR and the rest, and fails setup by
+2.8 ps on one bank result path and slew on 33 pins at SS. The closure run
+signoff_4 (RTL 165c423, flow f25dd6d, one `make signoff` from a clean clone)
+routed clean but came out of extraction at -9.5 ps of setup, 0.0 ps of
+hold at FF and 149 slew violations, and its in-stage repair was still being
+routed when this revision was committed, so it has no sign-off figures. The
+ECO revision's bench passes, and its layout stage does not yet converge in
+the router (run record `eco_route_1`). `signoff/pending` lists every miss
+with its figure.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock, setup | 1,205 ps at SS, 36 ps uncertainty, 5% OCV | WNS -2.8 ps on 1 of 18,429 endpoints | signoff_3 |
-| Hold | at SS and FF, 8 ps uncertainty | pass at SS, TT and FF, both modes (+5.9 ps in the flow's FF view) | signoff_3 |
-| Slew, capacitance | Liberty limits (320 ps) | 33 pins over at SS, worst 332 ps | signoff_3 |
-| Sustained throughput | 1,000 grants per 1,000 cycles | 1,000 (`FIGURE grants_per_kcycle`) | bench, workload, 165c423 |
-| Lone sender re-grant | at most 7 cycles | 6 cycles | bench, lone, 165c423 |
-| Cells | about 45,000 | 56,254 synthesised, 61,969 placed and routed | signoff_3 |
-| `NUM_CLASSES` | 4 to 12, planned 8 | 4 | synth_classes |
-| Outline | at most 39,893 um2 (locked) | 244.62 x 163.08 um | signoff_3 |
-| Starting utilisation | 52% of the outline less the keep-out | 52.4% | signoff_3 |
-| SLVT share | at most 25% of cells | 12.7% | signoff_3 |
-| Clock insertion and skew (plan budgets) | 400 ps and 60 ps at SS | 504.5 ps and 88.1 ps; 75.6 ps over port registers | signoff_3 |
-| Routing | M1 to M7, no marker | 0 markers after five router iterations, 477,512 um | signoff_3 |
-| Static IR drop | at most 3% per rail | 2.79% VDD, 2.37% VSS (fed at the M9 pins); 0.79% at the bank port arbiters | signoff_3 |
-| Power | | 78.9 mW at TT on the sustained workload | signoff_3 |
-| DRC, LVS, equivalence, crossings, RTL match, gate simulation, clocks, routing, grid | pass | pass (DRC on the windows that the command samples) | signoff_3 |
-| Scan shift, four-state, floorplan | pass | pass | signoff_3 |
-| RTL coverage | 90% of lines and branches | pass | bench, 165c423 |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | bench, 165c423 |
+| Target | Specification | Base revision | Run | ECO revision |
+|---|---|---|---|---|
+| Core clock, setup | 1,205 ps at SS, 36 ps uncertainty, 5% OCV | WNS -2.8 ps on 1 of 18,429 endpoints | signoff_3 | not built |
+| | | -9.5 ps on 4 endpoints, extracted, before the stage's repair | signoff_4 | |
+| Hold | at SS and FF, 8 ps uncertainty | pass at SS, TT and FF, both modes | signoff_3 | not built |
+| Slew, capacitance | Liberty limits (320 ps) | 33 pins over at SS, worst 332 ps | signoff_3 | not built |
+| Sustained throughput | 1,000 grants per 1,000 cycles | 1,000 (`FIGURE grants_per_kcycle`) | bench, 165c423 | 1,000 (bench, eae2d1c) |
+| Lone sender re-grant | at most 7 cycles | 6 cycles | bench, 165c423 | within 7 under request load (bench, eae2d1c) |
+| Cells | about 45,000 | 56,243 synthesised, 61,616 after global route | signoff_4 | not built |
+| `NUM_CLASSES` | 4 to 12, planned 8 | 4 | synth_classes | 4 |
+| Outline | at most 39,893 um2 (locked) | 244.62 x 163.08 um | signoff_4 | same |
+| Starting utilisation | 52% of the outline less the keep-out | 52.3% | signoff_4 | same |
+| SLVT share | at most 25% of cells | 11.9% after global route | signoff_4 | not built |
+| Clock insertion and skew (plan budgets) | 400 ps and 60 ps at SS | 504.5 ps and 88.1 ps; 75.6 ps over port registers | signoff_3 | same tree |
+| Routing | M1 to M7, no marker | 0 markers after six router iterations, 480,913 um | signoff_4 | not built |
+| Static IR drop | at most 3% per rail | 2.79% VDD, 2.37% VSS (fed at the M9 pins); 0.79% at the bank port arbiters | signoff_3 | not built |
+| Power | | 78.9 mW at TT on the sustained workload | signoff_3 | not built |
+| DRC, LVS, equivalence, crossings, RTL match, gate simulation, clocks, routing, grid | pass | pass (DRC on the windows that the command samples) | signoff_3 | not built |
+| Scan shift, four-state, floorplan | pass | pass | signoff_3 | not built |
+| ECO cells added and moved | at most 400 | | | 160 added and 40 removed, start cells held in legalisation (eco_route_1, not routed) |
+| RTL coverage | 90% of lines and branches | pass | bench, 165c423 | |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | bench, 165c423 | |
 
 The signoff_3 layout is of the RTL at commit 41abc1d and the flow at
-30f93c2. The scheduler fix of commit 165c423 came after its route had
-started, so the layout does not hold it yet; the function figures above
-are of 165c423.
+30f93c2, and does not hold the scheduler fix of 165c423; signoff_4 does.
+The function figures are of the commits named.
 
 Figures that rest on the macros' timing are estimates, because the SRAM
 Liberty is typical only and carries a 10% derate.
@@ -141,35 +144,35 @@ of the freeze and pass on both versions.
 
 ## Open items
 
-`signoff/pending` lists every miss of signoff_3:
+`signoff/pending` lists every miss of signoff_3, the last whole sign-off run
+of the base revision, and the ECO revision's layout:
 
-- Setup at SS misses by 2.8 ps on one bank result path
-  (`modify_from_buffer` to `res_payload`), whose capture clock arrives 107
-  ps before its launch clock.
-- Slew is over 320 ps on 33 pins at SS (worst 332 ps), 54 at TT and 105 at
-  FF.
+- Setup at SS misses by 2.8 ps (signoff_3) on a bank result path whose
+  capture clock arrives 77 to 107 ps before its launch clock. In signoff_4 the
+  same path class came out at -9.5 ps, through a buffer of the new fanout
+  split (see below).
+- Slew is over 320 ps on 33 pins at SS (signoff_3). The one cause was a
+  152-load register net whose resistance the global-route estimate
+  underrates.
 - The record check fails, because `runs/signoff.csv` still holds
-  signoff_2's figures (cell area 7,907 um2 against 8,582 um2 now). It is
-  renewed by a `make signoff SIGNOFF_ARGS=--record` run, which signoff_3
-  was not.
+  signoff_2's figures. signoff_4 was a `--record` run but did not reach the
+  sign-off command.
 - The target check finds clock insertion up to 504.5 ps and skew of 88.1 ps
-  over all registers at SS, against the plan's budgets of 400 ps and 60 ps,
-  75.6 ps over the port registers at SS and 61.8 ps at FF. The sign-off
-  command's own port-register skew check passes.
+  over all registers at SS, against the plan's budgets of 400 ps and 60 ps.
+  The sign-off command's own port-register skew check passes.
+- The ECO revision has no layout yet. Its detailed route on a routed base
+  database left 2,078 markers after the router's first iteration, and every
+  later iteration visits all tiles again (`eco_route_1`).
 
-The hold miss of signoff_2 is closed. The estimate of global routing came
-out up to 16 ps better than the extracted wires on the hold endpoints, so
-global route now repairs hold with 20 ps of margin, which cost 5,666 hold
-buffers. The route stage extracts the routed design and, when anything
-fails, repairs on the extracted wires in the router's session and routes
-the changed nets again. In signoff_3 that repair took 14 new and 16
-resized cells on 191 nets and cleared setup, slew and hold on its own view,
-but the router's second call initialised the whole design again and
-processed every tile, and was stopped at 30% of its first iteration after
-12 minutes. A second route of that kind costs most of an hour or more, and
-the ECO's own route will meet the same cost. The next run should let it
-finish, or make the global-route margins large enough that it is not
-needed.
+What signoff_4 showed, and what the flow now does about it (not yet run):
+the global-route estimate is furthest from the extracted wires on nets with
+many loads. Splitting nets above 80 loads, to cure the slew of signoff_3,
+put an 80-load half select on bank 3's worst path, and the split's own
+buffers were left at up to 512 ps of slew. The flow now splits only nets above 100
+loads, repairs slew again after the split, and keeps 10 ps of setup margin
+in the global-route hold repair. The route stage's repair on the extracted
+wires took 8 slew buffers, 2 threshold-voltage swaps and 17 hold buffers on
+272 nets; its second router call visits every tile again.
 
 `make test` runs the sign-off command's function checks on both revisions,
 the ECO's bank port check and its negative, and the flow through placement.
