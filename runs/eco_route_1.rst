@@ -62,6 +62,18 @@ carries no routed wire, so these markers lie between the new cells' pins and
 the via landings or pins around them. Where exactly was not read: neither run
 wrote its marker file before it was stopped.
 
+The router's own checker (``drt::check_drc``), run on B's database after the
+ECO's edits and before the router, found 642 markers over the whole block,
+mostly end-of-line keep-out on M2 and M3 (216 and 156), none on M1, and only
+64 of them within 12 um of an ECO site. Around bank 0's new cells it found
+none. The sign-off routing check, which leaves out the bare checker's false
+markers at its tiles' edges, passed signoff_2's final layout, which is the
+start database with fill. So the new cells do
+not start on top of existing shapes, the M1 markers are made by the router's
+own new routes, and the router in a new session also works on markers of
+the base layout that its own session had cleared or never saw. Which of the
+two dominates is not known yet.
+
 A third variant was started, which also takes up the nets of every cell
 beside a new cell and every signal wire within 0.3 um of one on M1 to M3
 (593 nets without wires). Its first attempt stopped on the script's own
