@@ -273,7 +273,7 @@ not produce the figure.
      - 8,541
    * - :doc:`signoff_4` (route, extracted)
      - f25dd6d
-     - detailed route, extracted before the stage's repair; its second router call was still running
+     - detailed route, extracted before the stage's repair; its second router call was killed (out of memory)
      - -9.5
      - -24.3
      - -1.8

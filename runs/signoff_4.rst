@@ -133,9 +133,58 @@ in this layout: 8 slew buffers on 5 nets, 2 threshold-voltage swaps for setup
 and 17 hold buffers, which left 272 signal nets for the router's second call.
 
 The router's second call started at 03:53 and, like signoff_3's, set up
-every tile again: 10% of its first iteration after 3 min 21 s, with no
-marker by then. This record was written while it ran; the final stage and
-the sign-off run had not started, so this layout has no sign-off figures
-and ``runs/signoff.csv`` is not renewed.
+every tile again: 20% of its first iteration after 9 minutes, with no
+marker by then. At 04:03 the kernel's out-of-memory handler killed it (26.1
+GB resident), after a whole-block run of the router's checker (for
+eco_route_1) and a CI run had been started beside it on the 47 GB machine.
+The run therefore ended in the route stage: no final stage, no sign-off
+run, and ``runs/signoff.csv`` is not renewed.
 
+Estimate against extraction by fanout
+-------------------------------------
 
+To see where the estimate falls short, we read the worst slew at the loads
+of every net with at least four loads twice: on the global-route database
+with the global route repeated in a new session, and on the extracted
+route. Ratio of extracted to estimated slew, by the net's load count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Loads
+     - Nets
+     - Median
+     - 95th percentile
+     - Largest
+   * - 4 to 7
+     - 4,997
+     - 0.95
+     - 1.07
+     - 1.40
+   * - 8 to 15
+     - 1,995
+     - 0.96
+     - 1.08
+     - 1.51
+   * - 16 to 31
+     - 571
+     - 0.97
+     - 1.07
+     - 1.23
+   * - 32 to 63
+     - 366
+     - 1.00
+     - 1.16
+     - 1.54
+   * - 64 and more
+     - 80
+     - 1.03
+     - 1.30
+     - 1.87
+
+The estimate is right on the median and short by up to a third at the 95th
+percentile of the nets with most loads, where a 73-load net read 106 ps and
+came out at 199 ps. A slew margin of 20% covers most nets but not these, so
+the next step is to hold the estimate to the extraction on such nets (per
+layer resistance, or a larger margin for nets above 64 loads) rather than
+to split them.

@@ -17,8 +17,9 @@ at every corner, DRC, LVS, equivalence, IR and the rest, and fails setup by
 2.8 ps on one bank result path and slew on 33 pins at SS. The closure run
 signoff_4 (RTL 165c423, flow f25dd6d, one `make signoff` from a clean clone)
 routed clean but came out of extraction at -9.5 ps of setup, 0.0 ps of
-hold at FF and 149 slew violations, and its in-stage repair was still being
-routed when this revision was committed, so it has no sign-off figures. The
+hold at FF and 149 slew violations. The router's second call after the
+stage's repair was killed by the out-of-memory handler when other work was
+started beside it, so signoff_4 has no sign-off figures. The
 ECO revision's bench passes, and its layout stage does not yet converge in
 the router (run record `eco_route_1`). `signoff/pending` lists every miss
 with its figure.
