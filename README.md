@@ -38,7 +38,7 @@ with its figure.
 | Starting utilisation | 52% of the outline less the keep-out | 52.3% | signoff_4 | same |
 | SLVT share | at most 25% of cells | 11.9% after global route | signoff_4 | not built |
 | Clock insertion and skew (plan budgets) | 400 ps and 60 ps at SS | 504.5 ps and 88.1 ps; 75.6 ps over port registers | signoff_3 | same tree |
-| Routing | M1 to M7, no marker | 0 markers after six router iterations, 480,913 um | signoff_4 | not built |
+| Routing | M1 to M7, no marker | 0 markers after six router iterations, 480,913 um, before the stage's repair | signoff_4 | not built |
 | Static IR drop | at most 3% per rail | 2.79% VDD, 2.37% VSS (fed at the M9 pins); 0.79% at the bank port arbiters | signoff_3 | not built |
 | Power | | 78.9 mW at TT on the sustained workload | signoff_3 | not built |
 | DRC, LVS, equivalence, crossings, RTL match, gate simulation, clocks, routing, grid | pass | pass (DRC on the windows that the command samples) | signoff_3 | not built |
