@@ -74,17 +74,22 @@ own new routes, and the router in a new session also works on markers of
 the base layout that its own session had cleared or never saw. Which of the
 two dominates is not known yet.
 
-A third variant was started, which also takes up the nets of every cell
-beside a new cell and every signal wire within 0.3 um of one on M1 to M3
-(593 nets without wires). Its first attempt stopped on the script's own
-check that no clock wire crosses a new cell, which the wider box now met,
-and its second was stopped by the memory guard when the closure route
-(signoff_4) started, before the router's first iteration. It is not in
+A third variant, C, also takes up the nets of every cell beside a new cell
+and every signal wire within 0.3 um of one on M1 to M3 (593 nets without
+wires). Its first attempt stopped on the script's own check that no clock
+wire crosses a new cell, which the wider box now met, and its second was
+stopped by the memory guard when signoff_4's route started. The third ran
+the first iteration alone at 14 threads: 31 min 51 s, peak 28.2 GB, and
+3,272 markers, more than A or B. The marker file places 1,466 of them within
+12 um of an ECO site. By 20 um squares the densest are the four bank channels
+between y = 80 and 100 um, where the arbiters sit (120 to 230 markers each),
+and one square in the scheduler at (80, 140) um with 211, far from any new
+cell. M1 spacing is again 444, of which 105 lie near an ECO site. C is not in
 ``flow/eco.tcl``, which still holds A.
 
-Still open: the marker positions of the first iteration (the next run writes
-them with ``-drc_report_iter_step 1``), and whether an ECO route that
-converges in one iteration is possible here at all. The fallback is a full
+Still open: why the router in a new session makes the same 444 M1 markers
+whatever is taken up, most of them away from the new cells, and whether an
+ECO route that converges in one iteration is possible here at all. The fallback is a full
 detailed route from the saved guides, which costs as much as the base
 revision's route.
 
