@@ -298,3 +298,12 @@ not produce the figure.
      - \-
      - 2,531
      - \-
+   * - :doc:`eco_route_1` (C)
+     - eeab689 and a wider rip-up
+     - ECO stage, router's first iteration only
+     - \-
+     - \-
+     - \-
+     - \-
+     - 3,272
+     - \-
