@@ -63,7 +63,7 @@ $(BUILD_DIR)/6_1_grt.hash: $(BUILD_DIR)/5_cts.odb FORCE
 	$(call input_hash,$< flow/grt.tcl flow/summary.tcl flow/settings.tcl constraints/*.sdc /opt/signoff/sdc.tcl,$(VT_LIST) $(OPENROAD_VERSION))
 
 $(BUILD_DIR)/6_2_route.hash: $(BUILD_DIR)/6_1_grt.odb FORCE
-	$(call input_hash,$< flow/route.tcl flow/summary.tcl flow/settings.tcl constraints/*.sdc /opt/signoff/sdc.tcl,$(VT_LIST) $(OPENROAD_VERSION) $(ROUTE_THREADS) $(ROUTE_END_ITERATION))
+	$(call input_hash,$< flow/route.tcl flow/extract.tcl flow/summary.tcl flow/settings.tcl constraints/*.sdc /opt/signoff/sdc.tcl,$(VT_LIST) $(OPENROAD_VERSION) $(ROUTE_THREADS) $(ROUTE_END_ITERATION))
 
 $(BUILD_DIR)/6_final.hash: $(BUILD_DIR)/6_2_route.odb FORCE
 	$(call input_hash,$< flow/final.tcl flow/stream_gds.py flow/render_gds.py flow/summary.tcl flow/settings.tcl constraints/*.sdc /opt/signoff/sdc.tcl,$(VT_LIST) $(OPENROAD_VERSION) $(KLAYOUT_VERSION))

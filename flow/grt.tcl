@@ -28,15 +28,14 @@ report_worst_slack -min -digits 1
 
 # REPAIR ON ROUTED WIRES
 # Repaired cells are legalised and their nets routed again incrementally after each step.
-# Extracted wires come out slower than the global-route estimate (scan inputs at 345 ps against
-# 320 ps in the first routed run), so slew and load are repaired with a margin, and the nets with
-# the most loads are split.
+# Extracted wires come out slower than the global-route estimate, most of all on the nets with
+# many loads, so slew and load are repaired with a margin, and the nets with the most loads are split.
 set_max_fanout $max_fanout [current_design]
-repair_design -slew_margin 20 -cap_margin 10
+repair_design -slew_margin $slew_margin_before_route -cap_margin 10
 
 # The fanout split drives each part with the smallest buffer and does not check its slew. On
 # signoff_4's clock-tree database it left 324 pins at up to 512 ps, which a second pass cleared.
-repair_design -slew_margin 20 -cap_margin 10
+repair_design -slew_margin $slew_margin_before_route -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -145,6 +145,10 @@ set setup_margin_before_route 20
 # of the banks' result stages, and the worst path there (-9.5 ps) ran through one of its buffers,
 # 149 ps of slew into 80 loads.
 set max_fanout 100
+# Extracted slew came out up to 1.30 times the estimate at the 95th percentile of the nets with 64
+# loads or more, and up to 1.54 times on every fanout class but one net (signoff_4). Slew is repaired
+# to 65% of the limit before routing so that such a net still meets it after extraction.
+set slew_margin_before_route 35
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # ROUTING
