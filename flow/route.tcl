@@ -75,6 +75,16 @@ if {$setup_slack < 0.0 || $hold_slack < 0.0} {
   }
   puts "repair added [expr {[llength [$block getNets]] - $nets_before}] nets, $repaired_nets signal nets to route again"
 
+  # The router's second call reads the routed clock wires back without their tapers, and then holds
+  # every pin via of a clock net to the double spacing of the tree's rule. On a routed database
+  # (eco_route_1) that gave 1,208 markers on 441 clock nets that it was not asked to route. The rule
+  # is taken off the clock nets first. Their wires keep the spacing that the first call gave them.
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
+  }
+
   detailed_route \
     -output_drc $build_dir/6_2_route_repair_drc.rpt \
     -droute_end_iter $route_end_iteration \
