@@ -637,7 +637,9 @@ proc extract_routed {} {
   read_constraints constraints/func.sdc
 }
 
-# Worst slack at the pins on the ECO's own nets, with the test inputs free for hold
+# Worst slack at the pins on the ECO's own nets. Setup is read in the functional view, hold with
+# the test inputs free, as the repairs treat them. With the test inputs free, setup reads shift
+# paths, which fail by over a nanosecond and which the functional repair cannot mend.
 proc scope_slack {eco_nets} {
   set block [ord::get_db_block]
   set pins {}
@@ -649,16 +651,18 @@ proc scope_slack {eco_nets} {
       }
     }
   }
+  set pins [lsort -unique $pins]
   set setup ""
-  set hold ""
-  unset_case_analysis [get_ports {scan_en scan_mode}]
-  foreach name [lsort -unique $pins] {
-    set pin [get_pins $name]
-    set pin_setup [get_property $pin slack_max]
-    set pin_hold [get_property $pin slack_min]
+  foreach name $pins {
+    set pin_setup [get_property [get_pins $name] slack_max]
     if {$setup eq "" || $pin_setup < $setup} {
       set setup $pin_setup
     }
+  }
+  set hold ""
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  foreach name $pins {
+    set pin_hold [get_property [get_pins $name] slack_min]
     if {$hold eq "" || $pin_hold < $hold} {
       set hold $pin_hold
     }
@@ -713,7 +717,10 @@ if {$setup_slack < 0.0 || $hold_slack < 0.0} {
   set before_repair [cell_places]
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+  # Buffering and cloning build their trees from this session's global routes, which after the
+  # detailed route need not reach every pin of a net (RSZ-0074, a route to 1 of 35 loads, stopped
+  # the first full run of this stage), so setup is repaired by sizing and threshold swaps only.
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning -verbose
   unset_case_analysis [get_ports {scan_en scan_mode}]
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $hold_margin -verbose
