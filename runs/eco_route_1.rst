@@ -93,3 +93,6 @@ ECO route that converges in one iteration is possible here at all. The fallback 
 detailed route from the saved guides, which costs as much as the base
 revision's route.
 
+
+eco_route_2 found the cause: the router reads the routed clock nets back
+without the tapers of their non-default rule.

@@ -307,3 +307,21 @@ not produce the figure.
      - \-
      - 3,272
      - \-
+   * - :doc:`eco_route_2` (B)
+     - 2f7eebc
+     - ECO stage on signoff_2's routed database, routed to 0 markers in four iterations; stopped in its own repair
+     - +8.2
+     - \-
+     - -4.7
+     - \-
+     - 0
+     - \-
+   * - :doc:`eco_route_2` (C)
+     - 5d0e05a
+     - ECO stage without the router: extraction, fill and report (160 added, 0 moved)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
