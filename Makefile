@@ -1,6 +1,6 @@
 THREADS ?= 8
 # The detailed router gets more threads, since it runs alone and is most of the run.
-ROUTE_THREADS ?= 12
+ROUTE_THREADS ?= 14
 VT_LIST ?= L R SL
 BUILD_DIR ?= build/csch
 

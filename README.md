@@ -91,7 +91,7 @@ connections, `signoff run --early` on the placed database, the floorplan and
 scan check, and the four-state simulation with its negative run. Each stage
 keeps a hash of its inputs, so it is redone when an input's content changes.
 `THREADS` (default 8) pins the thread count, and `ROUTE_THREADS` (default
-12) that of the detailed router, which runs alone and takes about two
+14) that of the detailed router, which runs alone and takes about two
 hours. `ROUTE_END_ITERATION` stops the router early, for a run that
 must end in time. `make signoff SIGNOFF_ARGS=--record` renews
 `runs/signoff.csv`, which the command writes and its `record` check reads.
