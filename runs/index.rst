@@ -325,3 +325,21 @@ not produce the figure.
      - \-
      - \-
      - \-
+   * - :doc:`signoff_5` (global route)
+     - 2f7eebc
+     - global route, slew repaired with 35% margin
+     - +4.7
+     - 0
+     - +19.4
+     - 0
+     - \-
+     - 8,555
+   * - :doc:`signoff_5` (route, extracted)
+     - 2f7eebc
+     - detailed route, extracted before the stage's repair; the session ended in the router's second call
+     - -27.4
+     - \-
+     - +0.9
+     - 0
+     - 0
+     - 8,555
