@@ -488,16 +488,18 @@ Budgets
   the period) over the registers at both corners, the same window that
   sign-off holds the port registers to. The target check measures both.
 
-  The routed tree misses both at SS (signoff_2: insertion up to 537.6 ps,
-  skew 102.2 ps over all registers) after three attempts, and meets them at
-  the port registers, where the requirements fix the skew (34.0 ps). About
-  100 ps of the insertion is the clock net from the south-edge port into the
-  tree. The rest is the depth of the gated branches, since every register is
-  behind a clock gate and the ungated registers get delay buffers to meet the
-  gated ones. The skew over all registers is set by sixty registers below five
+  The routed tree misses both at SS after three attempts (signoff_6:
+  insertion up to 497.2 ps with a mean of 451.0 ps, skew 89.9 ps over all
+  registers) and meets them at FF (47.9 ps) and at the port registers, where
+  the requirements fix the skew (51.6 ps by the target check, 28.4 ps by the
+  sign-off command's measure from the mean arrival). About 100 ps of the
+  insertion is the clock net from the south-edge port into the tree. The rest
+  is the depth of the gated branches, since every register is behind a clock
+  gate and the ungated registers get delay buffers to meet the gated ones. In
+  signoff_2 the skew over all registers was set by sixty registers below five
   gates of banks 6 and 7 and the overcommit unit, which share one leaf buffer
-  at about 593 ps, and no driver within 60 um gives that buffer an earlier
-  clock.
+  at about 593 ps, and no driver within 60 um gave that buffer an earlier
+  clock. The tree scripts have not changed since.
 
 RTL freeze
 ----------

@@ -343,3 +343,30 @@ not produce the figure.
      - 0
      - 0
      - 8,555
+   * - :doc:`signoff_6` (global route)
+     - 63e6308
+     - global route, as signoff_5
+     - +4.7
+     - 0
+     - +19.4
+     - 0
+     - \-
+     - 8,555
+   * - :doc:`signoff_6` (route, extracted)
+     - 63e6308
+     - detailed route at 14 threads, extracted before the stage's repair
+     - -27.4
+     - \-
+     - +0.9
+     - 0
+     - 0
+     - 8,555
+   * - :doc:`signoff_6`
+     - 63e6308
+     - final; sign-off command PASS once the three rows that nothing failed under were removed
+     - +12.1
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 8,556
