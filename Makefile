@@ -201,8 +201,16 @@ eco-synth: $(ECO_DIR)/1_synth.v
 $(ECO_DIR)/6_2_route.hash: $(BUILD_DIR)/6_final.odb $(ECO_DIR)/1_synth.v FORCE
 	$(call input_hash,$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/scan_chains.txt $(ECO_DIR)/1_synth.v flow/eco.tcl flow/eco_netlist.tcl flow/extract.tcl flow/summary.tcl flow/settings.tcl constraints/*.sdc /opt/signoff/sdc.tcl,$(VT_LIST) $(OPENROAD_VERSION) $(ROUTE_THREADS) $(ROUTE_END_ITERATION))
 
+# A router stop on a pin without an access point (DRT-1231) adds the pin's net to a list and asks
+# for the stage again, which takes that net's wires off before its router runs.
 $(ECO_DIR)/6_2_route.odb: $(ECO_DIR)/6_2_route.hash
-	BASE_DIR=$(BUILD_DIR) BUILD_DIR=$(ECO_DIR) THREADS=$(ROUTE_THREADS) openroad -no_init -exit flow/eco.tcl > $(ECO_DIR)/6_2_route.log 2>&1 || { tail -20 $(ECO_DIR)/6_2_route.log; exit 1; }
+	rm -f $(ECO_DIR)/6_2_route_dropped_nets.txt $(ECO_DIR)/6_2_route_attempt_*.log
+	for attempt in 1 2 3 4 5; do \
+	  BASE_DIR=$(BUILD_DIR) BUILD_DIR=$(ECO_DIR) THREADS=$(ROUTE_THREADS) openroad -no_init -exit flow/eco.tcl > $(ECO_DIR)/6_2_route.log 2>&1 && break; \
+	  if [ $$attempt -eq 5 ] || ! grep -q "ECO STAGE AGAIN" $(ECO_DIR)/6_2_route.log; then tail -20 $(ECO_DIR)/6_2_route.log; exit 1; fi; \
+	  grep "ECO STAGE AGAIN" $(ECO_DIR)/6_2_route.log | head -1; \
+	  mv $(ECO_DIR)/6_2_route.log $(ECO_DIR)/6_2_route_attempt_$$attempt.log; \
+	done
 	@sed -n '1,8p' $(ECO_DIR)/6_eco.rpt
 
 $(ECO_DIR)/6_final.hash: $(ECO_DIR)/6_2_route.odb FORCE

@@ -616,12 +616,57 @@ foreach net [$block getNets] {
     $net setNonDefaultRule NULL
   }
 }
-detailed_route \
-  -output_drc $build_dir/6_2_route_drc.rpt \
-  -droute_end_iter $route_end_iteration \
-  -or_seed 42 \
-  -save_guide_updates \
-  -verbose 1
+
+# The router finds the access points of every pin again in its own session. On signoff_6's database
+# it stopped in its first iteration with DRT-1231 on the scan pins of two flops that the ECO had not
+# touched: their new access points lie outside the tile in which their old wires end. Such a net
+# loses its wires and keeps its guides. A second router call in the same session, after the error,
+# left 367 markers that it could not clear, and a new session with the same nets unrouted from the
+# start converged, so the nets are written to a file and the Makefile runs the stage again.
+set dropped_file $build_dir/6_2_route_dropped_nets.txt
+if {[file exists $dropped_file]} {
+  set channel [open $dropped_file]
+  set dropped_nets [split [string trim [read $channel]] "\n"]
+  close $channel
+  puts "[llength $dropped_nets] nets lose their wires after DRT-1231 in an earlier run: [join $dropped_nets {, }]"
+  drop_wires $dropped_nets
+  lappend rerouted_nets {*}$dropped_nets
+}
+
+proc route_nets {drc_report args} {
+  global route_end_iteration dropped_file
+  set block [ord::get_db_block]
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $drc_report -droute_end_iter $route_end_iteration -or_seed 42 -verbose 1 {*}$args
+  } message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    return
+  }
+
+  set names {}
+  foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      error "DRT-1231 names $pin, which is not in the database"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    if {[$net getWire] ne "NULL"} {
+      lappend names [$net getName]
+    }
+  }
+  if {![llength $names]} {
+    error "detailed route failed: $message"
+  }
+  set channel [open $dropped_file a]
+  puts $channel [join $names "\n"]
+  close $channel
+  error "DRT-1231 on routed nets [join $names {, }]: ECO STAGE AGAIN"
+}
+
+route_nets $build_dir/6_2_route_drc.rpt -save_guide_updates
 
 # EXTRACTION
 # Extraction rewrites the wires that it measures, so it runs in a session of its own on the saved
@@ -751,11 +796,7 @@ if {$setup_slack < 0.0 || $hold_slack < 0.0} {
   set repaired_nets [unrouted_nets]
   lappend rerouted_nets {*}$repaired_nets
   puts "repair left [llength $repaired_nets] nets to route"
-  detailed_route \
-    -output_drc $build_dir/6_2_route_repair_drc.rpt \
-    -droute_end_iter $route_end_iteration \
-    -or_seed 42 \
-    -verbose 1
+  route_nets $build_dir/6_2_route_repair_drc.rpt
   extract_routed
   lassign [scope_slack [dict keys $eco_nets]] setup_slack hold_slack
   puts [format "ECO nets after repair: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]

@@ -9,47 +9,45 @@ per-class group summaries and weighted round robin, paces grants through token
 buckets into a 128x64 output queue, and limits the credit in flight from the
 receive-buffer depth. The flat block `csch` has eleven SRAM macros.
 
-![csch after routing and fill](runs/signoff_3/layout.png)
+![csch after routing and fill](runs/signoff_6/layout.png)
 
-The design is **not signed off**, in either revision. The last whole
-sign-off run of the base revision is signoff_3 (RTL 41abc1d): it passes hold
-at every corner, DRC, LVS, equivalence, IR and the rest, and fails setup by
-2.8 ps on one bank result path and slew on 33 pins at SS. The closure run
-signoff_4 (RTL 165c423, flow f25dd6d, one `make signoff` from a clean clone)
-routed clean but came out of extraction at -9.5 ps of setup, 0.0 ps of
-hold at FF and 149 slew violations. The router's second call after the
-stage's repair was killed by the out-of-memory handler when other work was
-started beside it, so signoff_4 has no sign-off figures. The
-ECO revision's bench passes, and its layout stage does not yet converge in
-the router (run record `eco_route_1`). `signoff/pending` lists every miss
-with its figure.
+The base revision passes the whole sign-off run: `signoff run
+signoff/csch.toml` gives SIGNOFF PASS on the layout of signoff_6, a clean
+`make signoff` of commit 63e6308 (RTL 165c423). The project's scan shift,
+four-state and floorplan checks pass on it. Its target check still misses
+the plan's own clock-tree budgets (insertion at most 400 ps and skew at most
+60 ps over all registers at SS), which the requirements do not set and which
+three attempts on the tree have not met. The ECO revision's bench passes,
+but its layout is not closed: on signoff_6's database the ECO stage's router
+left 367 markers (run record `eco_1`). The release is therefore not signed
+off. `signoff/pending` lists what is open, with its figures.
 
 | Target | Specification | Base revision | Run | ECO revision |
 |---|---|---|---|---|
-| Core clock, setup | 1,205 ps at SS, 36 ps uncertainty, 5% OCV | WNS -2.8 ps on 1 of 18,429 endpoints | signoff_3 | not built |
-| | | -9.5 ps on 4 endpoints, extracted, before the stage's repair | signoff_4 | |
-| Hold | at SS and FF, 8 ps uncertainty | pass at SS, TT and FF, both modes | signoff_3 | not built |
-| Slew, capacitance | Liberty limits (320 ps) | 33 pins over at SS, worst 332 ps | signoff_3 | not built |
+| Core clock, setup | 1,205 ps at SS, 36 ps uncertainty, 5% OCV | +12.1 ps, both modes | signoff_6 | layout not closed (eco_1) |
+| Hold | at SS and FF, 8 ps uncertainty | +32.7 ps SS, +22.7 ps TT, +10.0 ps FF, both modes | signoff_6 | |
+| Slew, capacitance | Liberty limits (320 ps) | 0 pins over, worst 280 ps at SS | signoff_6 | |
+| Port-register skew | 5% of the period (60.25 ps) | 28.4 ps at SS | signoff_6 | same tree |
 | Sustained throughput | 1,000 grants per 1,000 cycles | 1,000 (`FIGURE grants_per_kcycle`) | bench, 165c423 | 1,000 (bench, eae2d1c) |
 | Lone sender re-grant | at most 7 cycles | 6 cycles | bench, 165c423 | within 7 under request load (bench, eae2d1c) |
-| Cells | about 45,000 | 56,243 synthesised, 61,616 after global route | signoff_4 | not built |
+| Cells | about 45,000 | 56,243 synthesised, 61,747 placed and routed | signoff_6 | |
 | `NUM_CLASSES` | 4 to 12, planned 8 | 4 | synth_classes | 4 |
-| Outline | at most 39,893 um2 (locked) | 244.62 x 163.08 um | signoff_4 | same |
-| Starting utilisation | 52% of the outline less the keep-out | 52.3% | signoff_4 | same |
-| SLVT share | at most 25% of cells | 11.9% after global route | signoff_4 | not built |
-| Clock insertion and skew (plan budgets) | 400 ps and 60 ps at SS | 504.5 ps and 88.1 ps; 75.6 ps over port registers | signoff_3 | same tree |
-| Routing | M1 to M7, no marker | 0 markers after six router iterations, 480,913 um, before the stage's repair | signoff_4 | not built |
-| Static IR drop | at most 3% per rail | 2.79% VDD, 2.37% VSS (fed at the M9 pins); 0.79% at the bank port arbiters | signoff_3 | not built |
-| Power | | 78.9 mW at TT on the sustained workload | signoff_3 | not built |
-| DRC, LVS, equivalence, crossings, RTL match, gate simulation, clocks, routing, grid | pass | pass (DRC on the windows that the command samples) | signoff_3 | not built |
-| Scan shift, four-state, floorplan | pass | pass | signoff_3 | not built |
-| ECO cells added and moved | at most 400 | | | 160 added and 40 removed, start cells held in legalisation (eco_route_1, not routed) |
+| Outline | at most 39,893 um2 (locked) | 244.62 x 163.08 um | signoff_6 | same |
+| Starting utilisation | 52% of the outline less the keep-out | 52.3% | signoff_6 | same |
+| SLVT share | at most 25% of cells | 11.9% | signoff_6 | |
+| Clock insertion and skew (plan budgets) | 400 ps and 60 ps at SS | 497.2 ps and 89.9 ps over all registers; 47.9 ps at FF | signoff_6 | same tree |
+| Routing | M1 to M7, no marker | 0 markers, 481,257 um | signoff_6 | 367 markers (eco_1) |
+| Static IR drop | at most 3% per rail | 2.79% VDD, 2.37% VSS (fed at the M9 pins); 0.84% at the bank port arbiters | signoff_6 | |
+| Power | | 78.8 mW at TT on the sustained workload | signoff_6 | |
+| DRC, LVS, equivalence, crossings, RTL match, gate simulation, clocks, routing, grid | pass | pass (DRC on the windows that the command samples) | signoff_6 | |
+| Scan shift, four-state, floorplan | pass | pass | signoff_6 | |
+| ECO cells added and moved | at most 400 | | | 160 added, 0 moved, 40 removed (eco_1, not routed clean) |
 | RTL coverage | 90% of lines and branches | pass | bench, 165c423 | |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | bench, 165c423 | |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | signoff_6 | |
 
-The signoff_3 layout is of the RTL at commit 41abc1d and the flow at
-30f93c2, and does not hold the scheduler fix of 165c423; signoff_4 does.
-The function figures are of the commits named.
+The layout figures are of signoff_6, a clean `make signoff` of commit
+63e6308 with the RTL of 165c423. The function figures are of the commits
+named.
 
 Figures that rest on the macros' timing are estimates, because the SRAM
 Liberty is typical only and carries a 10% derate.
@@ -145,40 +143,31 @@ of the freeze and pass on both versions.
 
 ## Open items
 
-`signoff/pending` lists every miss of signoff_3, the last whole sign-off run
-of the base revision, and the ECO revision's layout:
+`signoff/pending` lists what is still open after signoff_6:
 
-- Setup at SS misses by 2.8 ps (signoff_3) on a bank result path whose
-  capture clock arrives 77 to 107 ps before its launch clock. In signoff_4 the
-  same path class came out at -9.5 ps, through a buffer of the new fanout
-  split (see below).
-- Slew is over 320 ps on 33 pins at SS (signoff_3). The one cause was a
-  152-load register net whose resistance the global-route estimate
-  underrates.
-- The record check fails, because `runs/signoff.csv` still holds
-  signoff_2's figures. signoff_4 was a `--record` run but did not reach the
-  sign-off command.
-- The target check finds clock insertion up to 504.5 ps and skew of 88.1 ps
-  over all registers at SS, against the plan's budgets of 400 ps and 60 ps.
-  The sign-off command's own port-register skew check passes.
-- The ECO revision has no layout yet. Its detailed route on a routed base
-  database left 2,078 markers after the router's first iteration, and every
-  later iteration visits all tiles again (`eco_route_1`).
+- The target check finds `clk_core` insertion up to 497.2 ps and skew of
+  89.9 ps over all registers at SS, against the plan's budgets of 400 ps and
+  60 ps. About 100 ps of the insertion is the clock net from the south-edge
+  port into the tree, and the rest is the depth of the gated branches. Skew
+  passes at FF and at the port registers, where the requirements set it.
+- The ECO revision's layout is not closed. On signoff_6's database the ECO
+  stage's router first stopped with DRT-1231 on the scan pins of unchanged
+  flops, and once the stage took those nets' wires off and ran the router
+  again, it left 367 markers, most of them shorts on M2 and M3 beside the new
+  cells and along rerouted scan and arbiter nets (`eco_1`). No sign-off
+  check of the ECO layout has run on this base.
 
-What signoff_4 showed, and what the flow now does about it (not yet run):
-the global-route estimate is furthest from the extracted wires on nets with
-many loads. Splitting nets above 80 loads, to cure the slew of signoff_3,
-put an 80-load half select on bank 3's worst path, and the split's own
-buffers were left at up to 512 ps of slew. The flow now splits only nets above 100
-loads, repairs slew again after the split, and keeps 10 ps of setup margin
-in the global-route hold repair. The route stage's repair on the extracted
-wires took 8 slew buffers, 2 threshold-voltage swaps and 17 hold buffers on
-272 nets; its second router call visits every tile again.
+The base revision's closure came from the route stage's repair on the
+extracted wires, in the router's own session: the global-route estimate put
+setup at +4.7 ps, the extracted wires at -27.4 ps on one bank 5 path, and 4
+resized cells and 11 hold buffers on 137 nets took it to +12.1 ps. The
+global-route repair keeps a 35% slew margin, which left no slew violation
+on the extracted wires.
 
 `make test` runs the sign-off command's function checks on both revisions,
 the ECO's bank port check and its negative, and the flow through placement.
-A clean clone of commit 70253b4 passed it in 23 minutes at 3 threads,
-beside a detailed route. The scan shift simulation (about 5 minutes) runs in
+A clean clone of commit 10314db passed it in 7 min 23 s, beside a global
+route. The scan shift simulation (about 5 minutes) runs in
 `make signoff`, not in CI.
 
 The run names in the table are records under `runs/`, and `runs/index.rst`
