@@ -11,8 +11,8 @@ outline, pins, clock tree and macros:
   queue holds three of its four entries (interface note, section Scheduling
   rules). It is made by a layout script on the base revision's routed
   database, which replaces the eight bank port arbiters and adds 16 scan
-  flops. Its layout has not been completed yet, so the figures below are the
-  base revision's unless a column says otherwise.
+  flops. The figures below are the base revision's (signoff_6) unless a
+  column names the ECO revision (eco_1).
 
 The two revisions are meant to be interchangeable at the top: the ECO keeps
 the ports, pins, outline, clock tree and macros, and its sign-off
@@ -125,14 +125,14 @@ workload's power and the specification's macro powers (4 mW for each bank,
    :header-rows: 1
 
    * - Rail
-     - Base revision (signoff_3)
+     - Base revision (signoff_6)
      - ECO revision
    * - ``VDD``
-     - 2.79% (0.79% at the bank port arbiters)
-     - no layout yet
+     - 2.79% (0.84% at the bank port arbiters)
+     - 2.79% (0.84% at the bank port arbiters)
    * - ``VSS``
-     - 2.37%
-     - no layout yet
+     - 2.37% (0.58% at the bank port arbiters)
+     - 2.37% (0.58% at the bank port arbiters)
 
 The top's own grid and bump drop add to these figures, and the two together
 must stay within the specification's 3% per rail. The top therefore has
@@ -167,17 +167,16 @@ registers, from the clock pin on extracted wires, is:
      - TT
      - FF
    * - ``clk_core``
-     - 425 ps
-     - 305 ps
-     - 238 ps
+     - 422 ps
+     - 303 ps
+     - 236 ps
    * - ``clk_csr``
-     - 179 ps
-     - 127 ps
-     - 98 ps
+     - 174 ps
+     - 123 ps
+     - 95 ps
 
-These are the base revision's figures from the sign-off run of signoff_3.
-The layout of signoff_4 has the same clock tree scripts but no sign-off
-figures yet.
+These are the base revision's figures from the sign-off run of signoff_6.
+The ECO revision's differ by less than 1 ps.
 
 The ECO revision keeps the base revision's clock tree. Its 16 new flops hang
 on existing leaf nets of ``clk_core``.
@@ -225,13 +224,61 @@ Every input is timed with a BUFx2 driver and every pin with a 5 fF load.
 ``grant_valid`` and ``grant_data`` come from registers beside the east edge,
 and ``grant_ready`` goes only into the skid buffer there.
 
+Timing, congestion and IR
+-------------------------
+
+The base revision's figures come from the sign-off run of signoff_6, on
+extracted wires with 5% OCV. Paths through the macros are estimates, since
+the macros' Liberty is typical only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup (ps)
+     - Hold (ps)
+     - Worst setup path
+   * - func, SS
+     - +12.1
+     - +32.7
+     - ``g_bank[1]`` forward merge to ``g4_state[54]``
+   * - func, TT
+     - +248.4
+     - +22.7
+     - ``grant_ready`` to the skid buffer
+   * - func, FF
+     - +307.6
+     - +10.0
+     - ``grant_ready`` to the skid buffer
+   * - shift, SS / TT / FF
+     - +6,014 / +6,284 / +6,441
+     - +32.7 / +22.7 / +10.0
+     - ``scan_mode`` to ``csr_rdata[31]``
+
+The worst hold path at FF is the bitmap register file's write data. Global
+routing after placement uses at most 34% of any layer's tracks (M3) with no
+overflow, and 88% in the worst bin of 4 x 4 gcells, in the channels between
+the bank pairs (``runs/signoff_6/congestion.png``). The global route after the
+tree's and the timing repairs uses 39% of M3 and 35% of M2, with no
+overflow. The detailed router ended with no marker after seven iterations
+and 481,257 um of wire. Static IR drop is 2.79% on ``VDD`` and 2.37% on
+``VSS``, worst at the bitmap register file in the north band, and 0.84% at
+the bank port arbiters (``runs/signoff_6/ir_vdd.png``).
+
+The ECO revision (eco_1) keeps these figures within a few picoseconds:
+setup +7.2 ps at SS on the same bank 1 path, hold +31.5 / +23.2 / +9.8 ps at
+SS, TT and FF, and the same IR drop. Its stage rerouted 243 nets, which the
+router closed with no marker, and its paths through the new arbiters have
++148.5 ps of setup at SS and +22.7 ps of hold at FF
+(``runs/eco_1/arbiters.txt``).
+
 Test
 ----
 
 The block has full scan with eight chains, seven on ``clk_core`` and one on
 ``clk_csr``, so no chain crosses a clock domain. The ECO stitches each new
 flop into the ``clk_core`` chain that passes nearest, so its chain lengths
-differ from the base revision's (signoff_4's chain file):
+differ from the base revision's (signoff_6's chain file):
 
 .. list-table::
    :header-rows: 1
@@ -240,21 +287,35 @@ differ from the base revision's (signoff_4's chain file):
      - Clock
      - Ports
      - Flops, base revision
-   * - 0 to 5
+     - Flops, ECO revision
+   * - 0
      - ``clk_core``
-     - ``scan_in[0]`` to ``scan_in[5]``, ``scan_out[0]`` to ``scan_out[5]``
+     - ``scan_in[0]``, ``scan_out[0]``
+     - 1,191
+     - 1,195
+   * - 1
+     - ``clk_core``
+     - ``scan_in[1]``, ``scan_out[1]``
+     - 1,191
+     - 1,191
+   * - 2 to 5
+     - ``clk_core``
+     - ``scan_in[2]`` to ``scan_in[5]``, ``scan_out[2]`` to ``scan_out[5]``
      - 1,191 each
+     - 1,193 each
    * - 6
      - ``clk_core``
      - ``scan_in[6]``, ``scan_out[6]``
      - 1,192
+     - 1,196
    * - 7
      - ``clk_csr``
      - ``scan_in[7]``, ``scan_out[7]``
      - 85
+     - 85
 
 The ECO revision adds 16 flops, two beside each bank, to the ``clk_core``
-chains, and its chain file gives their places.
+chains that pass nearest (eco_1), and its chain file gives their places.
 
 ``scan_en`` selects shift and opens every clock gate, and ``scan_mode`` takes
 the resets to the registers past their synchronisers. Shift runs at 100 MHz

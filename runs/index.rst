@@ -370,3 +370,30 @@ not produce the figure.
      - 0
      - 0
      - 8,556
+   * - :doc:`eco_1` (A)
+     - 63e6308
+     - ECO stage on signoff_6's database; router stopped with DRT-1231
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - :doc:`eco_1` (B)
+     - 63e6308 and a retry in the same session
+     - ECO stage; router's third call stuck
+     - +30.7 (ECO nets)
+     - \-
+     - +22.6 (ECO nets)
+     - \-
+     - 367
+     - \-
+   * - :doc:`eco_1` (D)
+     - 56df45b
+     - ECO revision, final; sign-off FAIL on mutants only (25 of 30)
+     - +7.2
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 8,572

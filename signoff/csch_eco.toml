@@ -14,6 +14,68 @@ gds = "build/csch_eco/6_final.gds"
 [frozen]
 start = "build/csch/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+# The two starvation-count flops of each bank port arbiter are new sinks of existing clock leaves,
+# and the five cells of each old arbiter are removed by the patch. The names are those of the ECO
+# stage's report (cells removed, new flops).
+except = [
+  "g_bank[0].u_bank.u_arbiter.starvation_count[0]_reg",
+  "g_bank[0].u_bank.u_arbiter.starvation_count[1]_reg",
+  "g_bank[1].u_bank.u_arbiter.starvation_count[0]_reg",
+  "g_bank[1].u_bank.u_arbiter.starvation_count[1]_reg",
+  "g_bank[2].u_bank.u_arbiter.starvation_count[0]_reg",
+  "g_bank[2].u_bank.u_arbiter.starvation_count[1]_reg",
+  "g_bank[3].u_bank.u_arbiter.starvation_count[0]_reg",
+  "g_bank[3].u_bank.u_arbiter.starvation_count[1]_reg",
+  "g_bank[4].u_bank.u_arbiter.starvation_count[0]_reg",
+  "g_bank[4].u_bank.u_arbiter.starvation_count[1]_reg",
+  "g_bank[5].u_bank.u_arbiter.starvation_count[0]_reg",
+  "g_bank[5].u_bank.u_arbiter.starvation_count[1]_reg",
+  "g_bank[6].u_bank.u_arbiter.starvation_count[0]_reg",
+  "g_bank[6].u_bank.u_arbiter.starvation_count[1]_reg",
+  "g_bank[7].u_bank.u_arbiter.starvation_count[0]_reg",
+  "g_bank[7].u_bank.u_arbiter.starvation_count[1]_reg",
+  "g_bank[0].u_bank.u_arbiter._3_",
+  "g_bank[0].u_bank.u_arbiter._4_",
+  "g_bank[0].u_bank.u_arbiter._5_",
+  "g_bank[0].u_bank.u_arbiter._6_",
+  "g_bank[0].u_bank.u_arbiter._7_",
+  "g_bank[1].u_bank.u_arbiter._3_",
+  "g_bank[1].u_bank.u_arbiter._4_",
+  "g_bank[1].u_bank.u_arbiter._5_",
+  "g_bank[1].u_bank.u_arbiter._6_",
+  "g_bank[1].u_bank.u_arbiter._7_",
+  "g_bank[2].u_bank.u_arbiter._3_",
+  "g_bank[2].u_bank.u_arbiter._4_",
+  "g_bank[2].u_bank.u_arbiter._5_",
+  "g_bank[2].u_bank.u_arbiter._6_",
+  "g_bank[2].u_bank.u_arbiter._7_",
+  "g_bank[3].u_bank.u_arbiter._3_",
+  "g_bank[3].u_bank.u_arbiter._4_",
+  "g_bank[3].u_bank.u_arbiter._5_",
+  "g_bank[3].u_bank.u_arbiter._6_",
+  "g_bank[3].u_bank.u_arbiter._7_",
+  "g_bank[4].u_bank.u_arbiter._3_",
+  "g_bank[4].u_bank.u_arbiter._4_",
+  "g_bank[4].u_bank.u_arbiter._5_",
+  "g_bank[4].u_bank.u_arbiter._6_",
+  "g_bank[4].u_bank.u_arbiter._7_",
+  "g_bank[5].u_bank.u_arbiter._3_",
+  "g_bank[5].u_bank.u_arbiter._4_",
+  "g_bank[5].u_bank.u_arbiter._5_",
+  "g_bank[5].u_bank.u_arbiter._6_",
+  "g_bank[5].u_bank.u_arbiter._7_",
+  "g_bank[6].u_bank.u_arbiter._3_",
+  "g_bank[6].u_bank.u_arbiter._4_",
+  "g_bank[6].u_bank.u_arbiter._5_",
+  "g_bank[6].u_bank.u_arbiter._6_",
+  "g_bank[6].u_bank.u_arbiter._7_",
+  "g_bank[7].u_bank.u_arbiter._3_",
+  "g_bank[7].u_bank.u_arbiter._4_",
+  "g_bank[7].u_bank.u_arbiter._5_",
+  "g_bank[7].u_bank.u_arbiter._6_",
+  "g_bank[7].u_bank.u_arbiter._7_",
+]
+reason = "the ECO adds two starvation-count flops to each bank port arbiter on an existing clock leaf and replaces the old arbiter's five cells"
 
 # ECO SIZE
 [[goal]]
