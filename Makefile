@@ -240,7 +240,7 @@ eco-views: $(ECO_DIR)/views/csch_slow.lib $(ECO_DIR)/views/csch_fast.lib $(ECO_D
 eco-signoff: $(ECO_DIR)/6_final.odb eco-views
 	status=0; \
 	signoff run signoff/csch_eco.toml --out build/signoff/csch_eco -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	BUILD_DIR=$(ECO_DIR) openroad -no_init -exit scripts/check_targets.tcl > $(ECO_DIR)/check_targets.log 2>&1 || status=1; \
+	BUILD_DIR=$(ECO_DIR) START_FLOORPLAN_ODB=$(BUILD_DIR)/2_floorplan.odb openroad -no_init -exit scripts/check_targets.tcl > $(ECO_DIR)/check_targets.log 2>&1 || status=1; \
 	grep -E '^(ok|MISS|TARGETS|      )' $(ECO_DIR)/check_targets.log || tail -20 $(ECO_DIR)/check_targets.log; \
 	tclsh tests/scan_shift/run.tcl $(ECO_DIR)/6_final.odb $(ECO_DIR)/scan_chains.txt $(ECO_DIR)/scan_shift || status=1; \
 	tclsh tests/four_state/run.tcl $(ECO_DIR)/four_state $(ECO_DIR)/src/rtl/csch_bank_arbiter.sv || status=1; \

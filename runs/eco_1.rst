@@ -171,11 +171,13 @@ The project's own checks on the ECO layout: scan shift passes through all
 eight chains with the new flops (1,191 to 1,196 flops on ``clk_core``),
 four-state passes on the patched RTL, and the target check misses the
 plan's clock-tree budgets as the base revision does (496.9 ps, 89.7 ps). Two
-misses are new and stand in ``signoff/pending``. The target check does not
-measure the starting utilisation, since the ECO build folder has no
-floorplan database, and the floorplan check finds the ``clk_core`` chains
-unbalanced (1,191 to 1,196), because each new flop joins the chain that
-passes nearest.
+misses were new. The target check did not measure the starting
+utilisation, since the ECO build folder has no floorplan database. It now
+reads the base revision's floorplan for the ECO revision, and run by hand
+on D's database it gave 52.3% and only the two clock-tree misses. The
+floorplan check finds the ``clk_core`` chains unbalanced (1,191 to 1,196),
+because each new flop joins the chain that passes nearest, and that miss
+stands in ``signoff/pending``.
 
 Times
 -----

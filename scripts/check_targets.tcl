@@ -13,7 +13,8 @@ set top_signal_layer M7
 # DATABASE
 set odb [expr {[info exists ::env(TARGET_ODB)] ? $::env(TARGET_ODB) : "$build_dir/6_final.odb"}]
 set spef [expr {[info exists ::env(TARGET_SPEF)] ? $::env(TARGET_SPEF) : "[file rootname $odb].spef"}]
-set floorplan_odb [file join [file dirname $odb] 2_floorplan.odb]
+# The ECO revision keeps the base revision's floorplan, and its build folder has none of its own.
+set floorplan_odb [expr {[info exists ::env(START_FLOORPLAN_ODB)] ? $::env(START_FLOORPLAN_ODB) : [file join [file dirname $odb] 2_floorplan.odb]}]
 set misses 0
 
 proc report {ok message} {

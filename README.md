@@ -159,10 +159,8 @@ of the freeze and pass on both versions.
   bank port check sees that fault through a checker inside the bank, but no
   run of the sign-off bench yet measures per-bank request progress at the
   ports (`eco_1`).
-- On the ECO layout the target check cannot measure the starting
-  utilisation (no floorplan database in the ECO build folder), and the
-  floorplan check finds the `clk_core` chains 1,191 to 1,196 flops long,
-  since each new flop joins the nearest chain.
+- On the ECO layout the floorplan check finds the `clk_core` chains 1,191
+  to 1,196 flops long, since each new flop joins the nearest chain.
 - The ECO stage's router stops with DRT-1231 on pins of flops that the ECO
   does not touch. The stage then lists those nets and make runs it again
   with their wires taken off, which took three runs on signoff_6's
