@@ -175,8 +175,7 @@ on the extracted wires.
 
 `make test` runs the sign-off command's function checks on both revisions,
 the ECO's bank port check and its negative, and the flow through placement.
-A clean clone of commit 10314db passed it in 7 min 23 s, beside a global
-route. The scan shift simulation (about 5 minutes) runs in
+A clean clone of commit 904360c passed it in 7 min 3 s. The scan shift simulation (about 5 minutes) runs in
 `make signoff`, not in CI.
 
 The run names in the table are records under `runs/`, and `runs/index.rst`
