@@ -244,7 +244,7 @@ eco-signoff: $(ECO_DIR)/6_final.odb eco-views
 	grep -E '^(ok|MISS|TARGETS|      )' $(ECO_DIR)/check_targets.log || tail -20 $(ECO_DIR)/check_targets.log; \
 	tclsh tests/scan_shift/run.tcl $(ECO_DIR)/6_final.odb $(ECO_DIR)/scan_chains.txt $(ECO_DIR)/scan_shift || status=1; \
 	tclsh tests/four_state/run.tcl $(ECO_DIR)/four_state $(ECO_DIR)/src/rtl/csch_bank_arbiter.sv || status=1; \
-	BUILD_DIR=$(ECO_DIR) FLOORPLAN_ODB=$(ECO_DIR)/6_final.odb openroad -no_init -exit scripts/check_floorplan.tcl || status=1; \
+	BUILD_DIR=$(ECO_DIR) FLOORPLAN_ODB=$(ECO_DIR)/6_final.odb ECO_REPORT=$(ECO_DIR)/6_eco.rpt openroad -no_init -exit scripts/check_floorplan.tcl || status=1; \
 	exit $$status
 
 eco-function: eco-rtl

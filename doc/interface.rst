@@ -224,6 +224,13 @@ of grants is not part of the interface.
   three cycles without starting one, the oldest goes ahead of the next grant,
   which is delayed inside the block by one cycle and leaves the port exactly
   as it would have. A core reset clears that state.
+- In the ECO revision a bank with a full conflict queue and grant load shares
+  its port evenly, so its grant path and its request path each get one access
+  with its write in every four cycles. A bank whose grants wait on credit
+  returns, for example senders at a cap of 2 with returns within 40 cycles
+  while further requests keep the bank's queue full, therefore grants once in
+  every four cycles. In the base revision such returns wait behind grant reads
+  and the bank grants less often.
 
 Classes and weights
 ~~~~~~~~~~~~~~~~~~~

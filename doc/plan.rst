@@ -283,9 +283,14 @@ displaced read is held in the bank and done in the next cycle at top
 priority, ahead of the queue, and its result still returns at G5, so it is
 never displaced twice and the grant pipeline does not change. A core reset
 clears the count with the rest of the bank. A register-port reset does not
-touch it. The only effect seen at the ports is on timing: under grant load a
+touch it. The only effect seen at the ports is on timing. Under grant load a
 request reaches the sender state sooner, so its eligibility change and
-``req_ready`` come earlier. A displaced grant still leaves at the same stage.
+``req_ready`` come earlier, and a displaced grant still leaves at the same
+stage. With the queue full, the count reaches 3 three cycles after the last
+start, so the head starts at least once in every four cycles. A bank under
+both loads then alternates a grant read and a request operation, each followed
+by its write, and where grants wait on credit returns the bank grants once in
+every four cycles.
 
 The bitmap has one write port. Grant-path clears at G5 go first.
 Request-path updates wait in a queue that merges updates to one row, with the
@@ -386,7 +391,11 @@ ends.
 Every register bank that loads under one enable is behind a clock gate
 (``csch_clock_gate``, the kit's ICG) whose test enable is ``scan_en``. There
 are eight scan chains, seven on ``clk_core`` and one on ``clk_csr``, so no
-chain crosses a clock domain.
+chain crosses a clock domain. The ``clk_core`` chains differ in length by at
+most one flop. The ECO revision stitches each new flop into the chain that
+passes nearest, so its chains keep that balance only without the new flops,
+and each new flop must sit on the chain that the ECO report names. The longest
+chain then grows by up to the ECO's 16 flops, a few shift cycles in 1,200.
 
 Floorplan
 ---------

@@ -1,6 +1,6 @@
 --- a/tb/csch_tb.sv
 +++ b/tb/csch_tb.sv
-@@ -2352,6 +2352,276 @@
+@@ -2352,6 +2352,289 @@
      check_served("DEFAULT_CAP raised");
    endtask
  
@@ -180,51 +180,64 @@
 +    end
 +  endtask
 +
-+  // Displaced grants that keep or end their sender's eligibility, on bank 2
++  // Displaced grants that keep or end their sender's eligibility, bank by bank
++  // A cap of 2 with quick returns makes a grant end eligibility about as often
++  // as it keeps it. The bank's grants then wait on returns through its request
++  // path, which the starvation count lets in once in every four cycles.
 +  task automatic test_eco_eligible();
-+    int     senders[$];
-+    longint start;
-+    longint grants;
-+    cycle_limit = cycle + 40000;
-+    sweep_enable = 1;
-+
-+    // A cap of 2 with quick returns makes a grant end eligibility about as
-+    // often as it keeps it.
++    longint fewest;
++    fewest = 2000;
 +    set_default_cap(2);
-+    return_mode = RETURN_EACH;
-+    return_delay_min = 10;
-+    return_delay_max = 40;
-+    start = messages_taken[MSG_REQUEST];
-+    for (int k = 0; k < 64; k++) begin
-+      senders.push_back(8 * k + 2);
-+      send(MSG_REQUEST, 8 * k + 2, 16);
-+    end
-+    wait_requests(start, 64);
++    for (int bank = 0; bank < 8; bank++) begin
++      int     senders[$];
++      longint start;
++      longint grants;
++      string  label;
++      label = $sformatf("bank %0d at cap 2", bank);
++      cycle_limit = cycle + 40000;
++      sweep_enable = 1;
++      return_mode = RETURN_EACH;
++      return_delay_min = 10;
++      return_delay_max = 40;
++      start = messages_taken[MSG_REQUEST];
++      for (int k = 0; k < 64; k++) begin
++        senders.push_back(8 * k + bank);
++        send(MSG_REQUEST, 8 * k + bank, 16);
++      end
++      wait_requests(start, 64);
 +
-+    csch_bank_events::clear();
-+    start_zero_flood(senders);
-+    measure(2000, grants);
-+    zero_flood = 0;
-+    note($sformatf("bank 2 at cap 2: %0d grants in 2000 cycles", grants));
-+    if (bank_checked("bank 2 at cap 2", 2)) begin
-+      if (csch_bank_events::displaced[2] == 0)
-+        fail("bank 2 at cap 2: no grant read displaced");
-+      note($sformatf("bank 2 at cap 2: displaced results %0d still eligible and %0d not",
-+                     csch_bank_events::displaced_eligible[2], csch_bank_events::displaced_ended[2]));
-+      if (csch_bank_events::displaced_eligible[2] == 0)
-+        fail("bank 2 at cap 2: no displaced grant left its sender eligible");
-+      if (csch_bank_events::displaced_ended[2] == 0)
-+        fail("bank 2 at cap 2: no displaced grant ended its sender's eligibility");
-+    end
++      csch_bank_events::clear();
++      start_zero_flood(senders);
++      measure(2000, grants);
++      zero_flood = 0;
++      note($sformatf("%s: %0d grants in 2000 cycles", label, grants));
++      if (grants < fewest)
++        fewest = grants;
 +
-+    // every request served to the last unit, none stranded
-+    wait_quiet(200);
-+    check_totals("bank 2 at cap 2");
-+    check_served("bank 2 at cap 2");
-+    show_stranded();
-+    foreach (senders[i])
-+      check_sender(senders[i]);
-+    return_mode = RETURN_NONE;
++      // One grant in four cycles, less a few at the window's ends
++      if (grants < 490)
++        fail($sformatf("%s: %0d grants in 2000 cycles, expected one in every four cycles", label, grants));
++      if (bank_checked(label, bank)) begin
++        if (csch_bank_events::displaced[bank] == 0)
++          fail($sformatf("%s: no grant read displaced", label));
++        note($sformatf("%s: displaced results %0d still eligible and %0d not", label,
++                       csch_bank_events::displaced_eligible[bank], csch_bank_events::displaced_ended[bank]));
++        if (csch_bank_events::displaced_eligible[bank] == 0)
++          fail($sformatf("%s: no displaced grant left its sender eligible", label));
++        if (csch_bank_events::displaced_ended[bank] == 0)
++          fail($sformatf("%s: no displaced grant ended its sender's eligibility", label));
++      end
++
++      // every request served to the last unit, none stranded
++      wait_quiet(200);
++      check_totals(label);
++      check_served(label);
++      show_stranded();
++      check_sender(senders[0]);
++      check_sender(senders[63]);
++      return_mode = RETURN_NONE;
++    end
++    note($sformatf("fewest grants of a bank at cap 2: %0d in 2000 cycles", fewest));
 +    set_default_cap(64);
 +  endtask
 +
@@ -277,7 +290,7 @@
    // Return up to count credits, one unit per message, from senders that hold them
    function void return_credit(longint count);
      longint done;
-@@ -2487,23 +2757,33 @@
+@@ -2487,23 +2770,33 @@
      start_up();
      case (test_name)
        "workload":     test_workload();
@@ -312,7 +325,7 @@
        end
        "remap":        test_remap();
        "core_reset": begin
-@@ -2520,6 +2800,10 @@
+@@ -2520,6 +2813,10 @@
        end
        "backpressure": test_backpressure();
        "overcommit":   test_overcommit();

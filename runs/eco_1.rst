@@ -119,13 +119,10 @@ one:
    SIGNOFF FAIL csch_eco (not signed off): 28 passed; failed: mutants
 
 Equivalence proved all 99 outputs and the next states of all 8,439
-registers equal to the patched RTL's netlist. The surviving mutant holds one
-bank's starvation count at 0, so that bank never lets a request win. The
-ECO's bank port check (``make eco-bank-check``) sees such a fault through a
-checker bound inside the bank, but the sign-off bench cannot reach that
-checker, and none of its runs yet measures per-bank request progress at the
-ports. The test is the next work, and the miss stands in
-``signoff/pending``.
+registers equal to the patched RTL's netlist. We first read the surviving
+mutant as one bank's starvation count held at 0. The mutated netlist shows
+instead a count that wraps from 3 to 0 (run record eco_mutants_1, which
+covers the test added for it). The miss stands in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1

@@ -397,3 +397,12 @@ not produce the figure.
      - 0
      - 0
      - 8,572
+   * - :doc:`eco_mutants_1`
+     - 845b9a4 with this record's bench
+     - ECO revision, mutant check only; 25 of 30, survivor 12 stays
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-

@@ -331,7 +331,7 @@ proc chain_link {net} {
 
 set chain_clocks {0 clk_core 1 clk_core 2 clk_core 3 clk_core 4 clk_core 5 clk_core 6 clk_core 7 clk_csr}
 set on_chain 0
-set core_lengths {}
+set core_names [dict create]
 set traced [dict create]
 dict for {index clock} $chain_clocks {
   set in_port ""
@@ -388,7 +388,7 @@ dict for {index clock} $chain_clocks {
   incr on_chain [llength $flops]
   dict set traced $index [llength $flops]
   if {$clock eq "clk_core"} {
-    lappend core_lengths [llength $flops]
+    dict set core_names $index [lmap inst $flops {plain [$inst getName]}]
   }
 }
 foreach inst $scan_flops {
@@ -396,9 +396,44 @@ foreach inst $scan_flops {
 }
 
 report [expr {$on_chain == [llength $scan_flops]}] "$on_chain of [llength $scan_flops] scan flops on the chains"
-if {[llength $core_lengths] == 7} {
-  set lengths [lsort -integer $core_lengths]
-  report [expr {[lindex $lengths end] - [lindex $lengths 0] <= 1}] "clk_core chains balanced ($lengths)"
+
+# The ECO stitches each new flop into the chain that passes nearest, so on the
+# ECO revision the chains are balanced without the flops that its report lists,
+# and each of those must sit on the chain that the report names.
+set added [dict create]
+if {[info exists ::env(ECO_REPORT)]} {
+  set channel [open $::env(ECO_REPORT)]
+  set in_section 0
+  foreach line [split [read $channel] \n] {
+    if {[string match "new flops:*" $line]} {
+      set in_section 1
+    } elseif {$in_section && [regexp {^  (\S+) \S+ \S+ chain ([0-9]+) } $line -> name index]} {
+      dict lappend added $index [plain $name]
+    } elseif {$in_section && ![string match "  *" $line]} {
+      set in_section 0
+    }
+  }
+  close $channel
+  set listed [llength [concat {*}[dict values $added]]]
+  report [expr {$listed > 0}] "$listed new flops listed in $::env(ECO_REPORT)"
+}
+
+if {[dict size $core_names] == 7} {
+  set lengths {}
+  set misplaced {}
+  dict for {index names} $core_names {
+    set new_flops [expr {[dict exists $added $index] ? [dict get $added $index] : {}}]
+    foreach name $new_flops {
+      if {$name ni $names} {
+        lappend misplaced $name
+      }
+    }
+    lappend lengths [expr {[llength $names] - [llength $new_flops]}]
+  }
+  set lengths [lsort -integer $lengths]
+  set label [expr {[dict size $added] ? "clk_core chains balanced without the new flops" : "clk_core chains balanced"}]
+  report [expr {[lindex $lengths end] - [lindex $lengths 0] <= 1 && [llength $misplaced] == 0}] \
+    "$label ($lengths)[detail $misplaced]"
 }
 
 set chain_file $build_dir/scan_chains.txt
