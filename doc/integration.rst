@@ -228,7 +228,9 @@ Timing, congestion and IR
 -------------------------
 
 The base revision's figures come from the sign-off run of signoff_6, on
-extracted wires with 5% OCV. Paths through the macros are estimates, since
+extracted wires with 5% OCV, and the ECO revision's from eco_1. The release
+run release_1 (commit 9d1c52d) rebuilt both databases and repeated every
+figure of this section. Paths through the macros are estimates, since
 the macros' Liberty is typical only.
 
 .. list-table::

@@ -406,3 +406,21 @@ not produce the figure.
      - \-
      - \-
      - \-
+   * - :doc:`release_1` (base)
+     - 9d1c52d
+     - release run, base revision; SIGNOFF PASS
+     - +12.1
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 8,556
+   * - :doc:`release_1` (ECO)
+     - 9d1c52d
+     - release run, ECO revision; SIGNOFF OPEN on mutants (25 of 30)
+     - +7.2
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 8,572

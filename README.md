@@ -11,47 +11,53 @@ receive-buffer depth. The flat block `csch` has eleven SRAM macros.
 
 ![csch after routing and fill](runs/signoff_6/layout.png)
 
-The base revision passes the whole sign-off run: `signoff run
-signoff/csch.toml` gives SIGNOFF PASS on the layout of signoff_6, a clean
-`make signoff` of commit 63e6308 (RTL 165c423). The project's scan shift,
-four-state and floorplan checks pass on it. Its target check still misses
-the plan's own clock-tree budgets (insertion at most 400 ps and skew at most
-60 ps over all registers at SS), which the requirements do not set and which
-three attempts on the tree have not met. The ECO revision was laid out by
-the ECO stage on signoff_6's database (run record `eco_1`): 160 cells added,
-none moved, equivalence proved, and every sign-off check passes except the
-mutant check, where 25 of 30 mutants are caught against 85%. The release is
-therefore not signed off. `signoff/pending` lists what is open, with its
-figures.
+Release 1.0 is commit 9d1c52d. Its release run (run record `release_1`),
+one `make signoff` from a clean checkout, rebuilt both revisions and gave
+every figure below. **The design is not signed off.** The base revision
+passes the whole sign-off run (`signoff run signoff/csch.toml` gives SIGNOFF
+PASS), and the project's scan shift, four-state and floorplan checks pass on
+both revisions. Three items stay open, each listed in `signoff/pending`:
 
-| Target | Specification | Base revision | Run | ECO revision |
-|---|---|---|---|---|
-| Core clock, setup | 1,205 ps at SS, 36 ps uncertainty, 5% OCV | +12.1 ps, both modes | signoff_6 | +7.2 ps (eco_1) |
-| Hold | at SS and FF, 8 ps uncertainty | +32.7 ps SS, +22.7 ps TT, +10.0 ps FF, both modes | signoff_6 | +31.5, +23.2, +9.8 ps (eco_1) |
-| Slew, capacitance | Liberty limits (320 ps) | 0 pins over, worst 280 ps at SS | signoff_6 | 0 pins over (eco_1) |
-| Port-register skew | 5% of the period (60.25 ps) | 28.4 ps at SS | signoff_6 | 28.5 ps (eco_1) |
-| Sustained throughput | 1,000 grants per 1,000 cycles | 1,000 (`FIGURE grants_per_kcycle`) | bench, 165c423 | 1,000 (bench, eae2d1c) |
-| Lone sender re-grant | at most 7 cycles | 6 cycles | bench, 165c423 | within 7 under request load (bench, eae2d1c) |
-| Cells | about 45,000 | 56,243 synthesised, 61,747 placed and routed | signoff_6 | 56,592 synthesised, 61,867 (eco_1) |
-| `NUM_CLASSES` | 4 to 12, planned 8 | 4 | synth_classes | 4 |
-| Outline | at most 39,893 um2 (locked) | 244.62 x 163.08 um | signoff_6 | same |
-| Starting utilisation | 52% of the outline less the keep-out | 52.3% | signoff_6 | same |
-| SLVT share | at most 25% of cells | 11.9% | signoff_6 | 11.9% (eco_1) |
-| Clock insertion and skew (plan budgets) | 400 ps and 60 ps at SS | 497.2 ps and 89.9 ps over all registers; 47.9 ps at FF | signoff_6 | 496.9 ps and 89.7 ps (eco_1) |
-| Routing | M1 to M7, no marker | 0 markers, 481,257 um | signoff_6 | 0 markers, 483,690 um (eco_1) |
-| Static IR drop | at most 3% per rail | 2.79% VDD, 2.37% VSS (fed at the M9 pins); 0.84% at the bank port arbiters | signoff_6 | the same (eco_1) |
-| Power | | 78.8 mW at TT on the sustained workload | signoff_6 | 78.9 mW (eco_1) |
-| DRC, LVS, equivalence, crossings, RTL match, gate simulation, clocks, routing, grid | pass | pass (DRC on the windows that the command samples) | signoff_6 | pass, and the frozen base layout (eco_1) |
-| Scan shift, four-state, floorplan | pass | pass | signoff_6 | pass, chains balanced without the 16 new flops (eco_1 database, check of eco_mutants_1) |
-| ECO cells added and moved | at most 400 | | | 160 added, 0 moved, 40 removed, 243 nets rerouted (eco_1) |
-| RTL coverage | 90% of lines and branches | pass | bench, 165c423 | |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | signoff_6 | **25 of 30**, fails (eco_mutants_1) |
+- on each revision, the plan's own clock-tree budgets (insertion at most
+  400 ps and skew at most 60 ps over all registers at SS), which the
+  requirements do not set:
+  497.2 ps and 89.9 ps on the base revision and 496.9 ps and 89.7 ps on the
+  ECO revision, after three attempts on the tree;
+- the ECO revision's mutant check, 25 of 30 mutants caught against 85%,
+  which leaves its sign-off run OPEN. Every other check of the command,
+  equivalence and the frozen base layout among them, passes on it.
 
-The base revision's layout figures are of signoff_6, a clean `make
-signoff` of commit 63e6308 with the RTL of 165c423. The ECO revision's are
-of eco_1 (run D), `make eco-signoff` of commit 56df45b on signoff_6's
-database. The function figures are of the commits
-named.
+The ECO revision is laid out by the ECO stage on the base revision's routed
+database: 160 cells added, none moved, equivalence to the patched RTL
+proved. `signoff run --release` was not run, since items are open.
+
+| Target | Specification | Base revision | ECO revision |
+|---|---|---|---|
+| Core clock, setup | 1,205 ps at SS, 36 ps uncertainty, 5% OCV | +12.1 ps, both modes | +7.2 ps |
+| Hold | at SS and FF, 8 ps uncertainty | +32.7 ps SS, +22.7 ps TT, +10.0 ps FF, both modes | +31.5, +23.2, +9.8 ps |
+| Slew, capacitance | Liberty limits (320 ps) | 0 pins over, worst 280 ps at SS | 0 pins over |
+| Port-register skew | 5% of the period (60.25 ps) | 28.4 ps at SS | 28.5 ps |
+| Sustained throughput | 1,000 grants per 1,000 cycles | 1,000 (`FIGURE grants_per_kcycle`) | 1,000 |
+| Lone sender re-grant | at most 7 cycles | 6 cycles | 6 cycles, also with the sender's bank flooded |
+| Cells | about 45,000 | 56,243 synthesised, 61,747 placed and routed | 56,592 synthesised, 61,867 |
+| `NUM_CLASSES` | 4 to 12, planned 8 | 4 (run synth_classes) | 4 |
+| Outline | at most 39,893 um2 (locked) | 244.62 x 163.08 um | same |
+| Starting utilisation | 52% of the outline less the keep-out | 52.3% | same |
+| SLVT share | at most 25% of cells | 11.9% | 11.9% |
+| Clock insertion and skew (plan budgets) | 400 ps and 60 ps at SS | **497.2 ps and 89.9 ps** over all registers; 47.9 ps skew at FF | **496.9 ps and 89.7 ps** |
+| Routing | M1 to M7, no marker | 0 markers, 481,257 um | 0 markers, 483,690 um |
+| Static IR drop | at most 3% per rail | 2.79% VDD, 2.37% VSS (fed at the M9 pins); 0.84% at the bank port arbiters (signoff_6) | the same |
+| Power | | 78.8 mW at TT on the sustained workload | 78.9 mW |
+| DRC, LVS, equivalence, crossings, RTL match, gate simulation, clocks, routing, grid | pass | pass (DRC on the windows that the command samples) | pass, and the frozen base layout |
+| Scan shift, four-state, floorplan | pass | pass | pass, chains balanced without the 16 new flops |
+| ECO cells added and moved | at most 400 | | 160 added, 0 moved, 40 removed, 243 nets rerouted |
+| RTL coverage | 90% of lines and branches | pass | pass |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | **25 of 30**, 19 of 20 |
+
+Every figure in the table is of release_1, the release run of commit 9d1c52d
+(RTL 165c423), unless the row names another run. The same figures came
+earlier from signoff_6 (commit 63e6308) and eco_1 (commit 56df45b), which
+release_1 repeated exactly.
 
 Figures that rest on the macros' timing are estimates, because the SRAM
 Liberty is typical only and carries a 10% derate.
@@ -93,8 +99,8 @@ connections, `signoff run --early` on the placed database, the floorplan and
 scan check, and the four-state simulation with its negative run. Each stage
 keeps a hash of its inputs, so it is redone when an input's content changes.
 `THREADS` (default 8) pins the thread count, and `ROUTE_THREADS` (default
-14) that of the detailed router, which runs alone and takes about two
-hours. `ROUTE_END_ITERATION` stops the router early, for a run that
+14) that of the detailed router, which runs alone and takes 40 to 70
+minutes with its second call (release_1). `ROUTE_END_ITERATION` stops the router early, for a run that
 must end in time. `make signoff SIGNOFF_ARGS=--record` renews
 `runs/signoff.csv`, which the command writes and its `record` check reads.
 
@@ -147,11 +153,11 @@ of the freeze and pass on both versions.
 
 ## Open items
 
-`signoff/pending` lists what is still open after signoff_6:
+`signoff/pending` lists what is still open after release_1:
 
 - The target check finds `clk_core` insertion up to 497.2 ps and skew of
   89.9 ps over all registers at SS, against the plan's budgets of 400 ps and
-  60 ps. About 100 ps of the insertion is the clock net from the south-edge
+  60 ps, and the ECO revision's tree is the same. About 100 ps of the insertion is the clock net from the south-edge
   port into the tree, and the rest is the depth of the gated branches. Skew
   passes at FF and at the port registers, where the requirements set it.
 - The ECO revision fails the mutant check: 25 of 30 mutants caught against
@@ -163,7 +169,9 @@ of the freeze and pass on both versions.
 - The ECO stage's router stops with DRT-1231 on pins of flops that the ECO
   does not touch. The stage then lists those nets and make runs it again
   with their wires taken off, which took three runs on signoff_6's
-  database. The cause of the changed access points is not known.
+  database and again in release_1. The failing pins have no ECO cell
+  beside them, and their neighbours did not change in the base revision's
+  route repair, so the cause of the changed access points is not known.
 
 The base revision's closure came from the route stage's repair on the
 extracted wires, in the router's own session: the global-route estimate put
@@ -174,8 +182,10 @@ on the extracted wires.
 
 `make test` runs the sign-off command's function checks on both revisions,
 the ECO's bank port check and its negative, and the flow through placement.
-A clean clone of commit 904360c passed it in 7 min 3 s. The scan shift simulation (about 5 minutes) runs in
-`make signoff`, not in CI.
+A clean clone of commit 9d1c52d passed it in 7 min 34 s, while the release
+run shared the machine. The scan shift simulation (about 5 minutes) runs in
+`make signoff`, not in CI. `make signoff` takes about 3.5 hours for both
+revisions on this machine (release_1).
 
 The run names in the table are records under `runs/`, and `runs/index.rst`
 lists them with their commits.
