@@ -34,18 +34,27 @@ puts "macro clock pins taken off the root: [expr {[llength $macro_clock_pins] / 
 
 # CLOCK GATE CLONES
 # The builder gives a gate over many registers a subtree of three buffer levels, and the rest of
-# the tree then waits for it. Each large gate is split into clones of at most clock_gate_fanout
-# registers, grouped by halving the registers along the longer side of their spread, and each
-# clone is placed at its group's centre. The clones share the gate's clock, enable and test
-# enable, so every register sees the same gated clock.
-proc register_halves {pins limit} {
-  if {[llength $pins] <= $limit} {
-    return [list $pins]
-  }
+# the tree then waits for it. Each large or wide gate is split into clones of at most
+# clock_gate_fanout registers, grouped by halving the registers along the longer side of their
+# spread, and each clone is placed at its group's centre. The clones share the gate's clock,
+# enable and test enable, so every register sees the same gated clock.
+# A group is split again while it is larger than the limit or its registers spread over more than
+# clock_gate_spread (half the perimeter of their box): in release_3 one gate drove 15 result-stage
+# registers over a 70 by 57 um box, and their clock pins saw 108 ps of slew at TT against 60 ps.
+proc register_spread {pins} {
   set xs [lmap pin $pins {lindex $pin 1}]
   set ys [lmap pin $pins {lindex $pin 2}]
-  set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+            [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+proc register_halves {pins limit} {
+  global clock_gate_spread
+  lassign [register_spread $pins] spread_x spread_y
+  if {[llength $pins] <= 1 || ([llength $pins] <= $limit
+      && $spread_x + $spread_y <= [ord::microns_to_dbu $clock_gate_spread])} {
+    return [list $pins]
+  }
   set sorted [lsort -integer -index [expr {$spread_x >= $spread_y ? 1 : 2}] $pins]
   set half [expr {([llength $sorted] + 1) / 2}]
   return [concat [register_halves [lrange $sorted 0 [expr {$half - 1}]] $limit] \
@@ -67,11 +76,14 @@ foreach gate [$block getInsts] {
       lappend pins [list $iterm $x $y]
     }
   }
-  if {[llength $pins] <= $clock_gate_fanout} {
+  if {![llength $pins]} {
+    continue
+  }
+  set groups [register_halves $pins $clock_gate_fanout]
+  if {[llength $groups] == 1} {
     continue
   }
   incr cloned_gates
-  set groups [register_halves $pins $clock_gate_fanout]
   set index 0
   foreach group $groups {
     set x [expr {round([tcl::mathop::+ {*}[lmap pin $group {lindex $pin 1}]] / double([llength $group]))}]

@@ -30,12 +30,17 @@ report_worst_slack -min -digits 1
 # Repaired cells are legalised and their nets routed again incrementally after each step.
 # Extracted wires come out slower than the global-route estimate, most of all on the nets with
 # many loads, so slew and load are repaired with a margin, and the nets with the most loads are split.
+# As at placement, the test inputs are free while slew and load are repaired: the repair passes
+# over a net that case analysis holds constant, so with them held it never buffers the scan-enable
+# tree.
 set_max_fanout $max_fanout [current_design]
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin $slew_margin_before_route -cap_margin 10
 
 # The fanout split drives each part with the smallest buffer and does not check its slew. On
 # signoff_4's clock-tree database it left 324 pins at up to 512 ps, which a second pass cleared.
 repair_design -slew_margin $slew_margin_before_route -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
@@ -56,6 +61,38 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/6_1_grt_congestion_repaired.rpt
+
+# SLEW ON THE REPAIRED ROUTES
+# The nets that the repairs above make carry the placement estimate until their incremental route,
+# and that route can put them far from it. Slew and load are repaired again on the routed estimate,
+# with the test inputs free, until a pass changes nothing, at most three times. In release_3 the
+# repair above ran with the test inputs held, and the scan-enable nets that the clock-tree stage
+# stretches to the gates' clones down a bank's column came out at 388 ps here and 373 ps on the
+# extracted wires, against the 320 ps limit. On that database a pass with them free inserted 35
+# buffers on 28 nets and left no pin over the limit after the incremental route.
+proc cell_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+for {set pass 1} {$pass <= 3} {incr pass} {
+  estimate_parasitics -global_routing
+  set before [cell_masters]
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  repair_design -slew_margin $slew_margin_before_route -cap_margin 10
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+  if {[cell_masters] eq $before} {
+    break
+  }
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+}
+if {$pass > 3} {
+  puts "slew repair still changed cells in its third pass on the routed estimate"
+}
 check_placement -verbose
 global_connect
 

@@ -122,7 +122,7 @@ set place_density 0.62
 # CLOCK TREE
 # Clock buffers come in the first flavour. Leaf clusters are kept small so that every register
 # clock pin sees a short, strong net, and a clock gate drives at most clock_gate_fanout registers
-# with no buffer between.
+# within clock_gate_spread um (half the perimeter of their box) with no buffer between.
 set macro_clock_names {clk rclk wclk}
 set macro_clock_buffer BUFx8_ASAP7_75t_$primary_vt
 set clock_root_buffer BUFx12_ASAP7_75t_$primary_vt
@@ -130,6 +130,7 @@ set clock_buffers [list BUFx4_ASAP7_75t_$primary_vt BUFx8_ASAP7_75t_$primary_vt 
 set clock_cluster_size 20
 set clock_cluster_diameter 40
 set clock_gate_fanout 24
+set clock_gate_spread 40
 
 # TIMING REPAIR
 # Margins in ps, on top of the constraints' own uncertainty
