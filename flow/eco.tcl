@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source flow/summary.tcl
 source flow/eco_netlist.tcl
+source flow/access_points.tcl
 
 # START
 # The ECO revision starts from the base revision's final layout and netlist and its scan chain file.
@@ -28,6 +29,10 @@ proc cell_places {} {
   }
   return $places
 }
+
+# The preferred access points that the base revision's router stored, to compare with this
+# session's own below.
+set stored_access_points [preferred_access_points]
 
 # Fill goes back in at the end, since the new cells need its sites.
 remove_fillers
@@ -623,6 +628,40 @@ foreach net [$block getNets] {
 # loses its wires and keeps its guides. A second router call in the same session, after the error,
 # left 367 markers that it could not clear, and a new session with the same nets unrouted from the
 # start converged, so the nets are written to a file and the Makefile runs the stage again.
+# ACCESS POINTS
+# The router's pin access runs here on its own, so that its points can be set against the stored
+# ones: the pins of cells that the ECO left in place whose preferred points moved are listed, with
+# whether their nets keep their wires, in 6_2_access_points.txt, for the day DRT-1231 stops the
+# router again. On release_3's database two pins of one cell moved by 36 nm, one on a net that keeps
+# its wires, and the router gave no DRT-1231; the stage's figures were those of the run without
+# this step.
+pin_access
+set session_access_points [preferred_access_points]
+set kept_pins {}
+foreach pin [changed_access_points $stored_access_points $session_access_points] {
+  set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+  set name [$inst getName]
+  if {[dict exists $start_cells $name]
+      && [dict get $start_cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    lappend kept_pins $pin
+  }
+}
+set channel [open $build_dir/6_2_access_points.txt w]
+puts $channel "pins of cells left in place whose preferred access points differ from the stored ones: [llength $kept_pins]"
+set routed_kept 0
+foreach pin $kept_pins {
+  set split [string last / $pin]
+  set iterm [[$block findInst [string range $pin 0 [expr {$split - 1}]]] findITerm [string range $pin [expr {$split + 1}] end]]
+  set net [$iterm getNet]
+  set wired [expr {[$net getWire] ne "NULL"}]
+  incr routed_kept $wired
+  puts $channel "  $pin net [$net getName] [expr {$wired ? {keeps its wires} : {to route}}]"
+  puts $channel "    stored [format_access_points [dict get $stored_access_points $pin]]"
+  puts $channel "    now    [format_access_points [dict get $session_access_points $pin]]"
+}
+close $channel
+puts "access points: [llength $kept_pins] pins of cells left in place differ from the stored points, $routed_kept on nets that keep their wires"
+
 set dropped_file $build_dir/6_2_route_dropped_nets.txt
 if {[file exists $dropped_file]} {
   set channel [open $dropped_file]
