@@ -205,7 +205,7 @@ eco-synth: $(ECO_DIR)/1_synth.v
 # routed and filled ECO revision into its own folder. The final stage and the views then run there
 # with the base revision's scripts.
 $(ECO_DIR)/6_2_route.hash: $(BUILD_DIR)/6_final.odb $(ECO_DIR)/1_synth.v FORCE
-	$(call input_hash,$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/scan_chains.txt $(ECO_DIR)/1_synth.v flow/eco.tcl flow/eco_netlist.tcl flow/extract.tcl flow/summary.tcl flow/settings.tcl constraints/*.sdc /opt/signoff/sdc.tcl,$(VT_LIST) $(OPENROAD_VERSION) $(ROUTE_THREADS) $(ROUTE_END_ITERATION))
+	$(call input_hash,$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/scan_chains.txt $(ECO_DIR)/1_synth.v flow/eco.tcl flow/eco_netlist.tcl flow/access_points.tcl flow/extract.tcl flow/summary.tcl flow/settings.tcl constraints/*.sdc /opt/signoff/sdc.tcl,$(VT_LIST) $(OPENROAD_VERSION) $(ROUTE_THREADS) $(ROUTE_END_ITERATION))
 
 # A router stop on a pin without an access point (DRT-1231) adds the pin's net to a list and asks
 # for the stage again, which takes that net's wires off before its router runs.
