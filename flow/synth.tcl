@@ -20,6 +20,14 @@ foreach lib [lsort -unique [concat $slow_libs [list $clock_gate_lib]]] {
 # READ RTL
 read_slang --keep-hierarchy --ignore-assertions --top $design {*}$::env(RTL_FILES)
 hierarchy -check -top $design
+# Arrays of at most four words become registers before the memory passes, which would otherwise
+# merge their words into wide ones and rename them: in release_3 the scheduler's four deficit
+# counters came out as two 18-bit words, class 1's bits as u_sched.deficit[0][9] to [17], and the
+# sign-off rtl check did not match them to the RTL's u_sched.deficit[1]. With this step the
+# registers keep the RTL's names (55,220 cells against 54,788, the same area).
+yosys proc
+yosys memory_collect
+yosys memory_map r:SIZE<=4
 
 # GENERIC SYNTHESIS
 # csch_bank_arbiter keeps its own module through the flatten, because the ECO replaces it.
