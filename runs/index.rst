@@ -478,3 +478,21 @@ not produce the figure.
      - 0
      - \-
      - 8,209
+   * - :doc:`release_3` (base; sign-off FAIL: rtl, clocks, electrical)
+     - f755bcc
+     - sign-off
+     - +15.4
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 8,210
+   * - :doc:`release_3` (ECO; sign-off FAIL: rtl, clocks, electrical; mutants open)
+     - f755bcc
+     - sign-off
+     - +14.5
+     - 0
+     - +10.7
+     - \-
+     - 0
+     - \-

@@ -9,11 +9,11 @@ per-class group summaries and weighted round robin, paces grants through token
 buckets into a 128x64 output queue, and limits the credit in flight from the
 receive-buffer depth. The flat block `csch` has eleven SRAM macros.
 
-![csch floorplan after global route: macros, cells by unit, keep-out and pins](runs/release_2/floorplan.png)
+![csch floorplan: macros, cells by unit, keep-out, pins and M5 to M7 wires](runs/release_3/floorplan.png)
 
-The picture is the floorplan of commit 301296b after global route
-(release_2), drawn by `flow/floorplan_picture.tcl`, which `make signoff`
-also runs on the final database.
+The picture is the final layout of commit f755bcc (release_3), drawn by
+`flow/floorplan_picture.tcl`, which `make signoff` also runs on the final
+database.
 
 Release 1.0 is commit 9d1c52d. Its release run (run record `release_1`),
 one `make signoff` from a clean checkout, rebuilt both revisions and gave
@@ -39,12 +39,25 @@ Release 1.1 is not declared yet. Since release 1.0, the scheduler's in-row
 pick has a fix for the review case U1, in which two rows of one class
 starved half of their senders (run record `review_4`), and the clock tree
 is built anew, with the gates driving their registers directly (`cts_3`).
-The release run of commit 301296b (`release_2`) was still in the detailed
-router at the end of this work, so none of the table's figures is of that
-commit. Its finished stages gave, at global route, WNS +16.4 ps, hold +33.2
-ps at SS and +19.1 ps at FF, no overflow, and `clk_core` insertion of 396.4
-ps mean and 442.5 ps max with 73.4 ps of skew at SS, on placement
-parasitics.
+The release run of commit f755bcc (`release_3`) finished in about two hours
+and ended in SIGNOFF FAIL on both revisions, on three checks that release_1
+passed:
+
+- slew: 30 test-enable pins of clock gates and registers in banks 5 and 6 at
+  up to 373 ps against 320 ps, since the global-route repair ran with the
+  test inputs held constant and so never buffered the scan-enable nets that
+  the gates' clones stretch down a bank;
+- clock slew at TT: 46 register clock pins at up to 108 ps against 60 ps,
+  under three gates that drive up to 15 registers spread over as much as 70
+  by 57 um;
+- rtl: synthesis merged the four deficit counters into two wide words and
+  renamed class 1's, which the check did not match to the RTL.
+
+Commits b53e8f0 (global route and clock tree) and e3121df (synthesis) answer
+them. The figures that release_3 gave otherwise: setup +15.4 ps, hold +10.2
+ps at FF, 0 router markers, 58,984 cells, 79.5 mW, and the new tree at
+381.3 ps mean and 437.4 ps max insertion with 81.2 ps skew at SS on extracted
+wires. The table below stays that of release 1.0.
 
 | Target | Specification | Base revision | ECO revision |
 |---|---|---|---|
