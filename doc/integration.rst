@@ -183,9 +183,11 @@ These are the base revision's figures from the sign-off run of signoff_6,
 the tree of release 1.0. The ECO revision's differ by less than 1 ps. The
 current commit builds a new tree (run record cts_3), in which the clock
 gates drive their registers directly and a buffer beside the clock pin
-takes the port's load. It has no extracted-wire figures yet, and on
-placement parasitics its mean insertion at SS is about 110 ps below the
-released tree's.
+takes the port's load. On extracted wires in release_3 (commit f755bcc),
+the sign-off command's clock arrival figures were 356, 260 and 205 ps for
+``clk_core`` and 141, 99 and 75 ps for ``clk_csr`` at SS, TT and FF. That
+run failed sign-off, and the later commits clone more gates, so these
+figures stand only until the next release run.
 
 The ECO revision keeps the base revision's clock tree. Its 16 new flops hang
 on existing leaf nets of ``clk_core``.

@@ -167,7 +167,13 @@ pass changes nothing; the clock-tree stage also clones a gate whose
 registers spread over more than 40 um (half the box's perimeter). On this
 run's global-route database, one repair pass with the test inputs free
 inserted 35 buffers on 28 nets and left no pin over the limit after the
-incremental route. Commit e3121df maps arrays of at most four words to
+incremental route. The clock-tree stage of b53e8f0, run on this run's
+placement, split 85 gates into 323 clones (84 into 264 before), with WNS
++9.8 ps, hold +8.5 / +6.8 ps and 54,782 cells, and the worst register
+clock-pin slew at SS on placement parasitics fell from 150.8 ps (this run's
+tree, bank 7's result stage; 108.0 ps at TT on extracted wires) to 72.9
+ps. That run was stopped in its global route to give the machine to the
+release run of e3121df. Commit e3121df maps arrays of at most four words to
 registers before synthesis's memory passes, so that the deficit counters
 keep the RTL's names (55,220 synthesised cells against 54,788, the same
 area). The rtl check was run alone on each synthesised netlist, read into an

@@ -128,8 +128,8 @@ connections, `signoff run --early` on the placed database, the floorplan and
 scan check, and the four-state simulation with its negative run. Each stage
 keeps a hash of its inputs, so it is redone when an input's content changes.
 `THREADS` (default 8) pins the thread count, and `ROUTE_THREADS` (default
-14) that of the detailed router, which runs alone and takes 40 to 70
-minutes with its second call (release_1). `ROUTE_END_ITERATION` stops the router early, for a run that
+14) that of the detailed router, which runs alone and took 27 minutes
+with its repair and second call in release_3 (72 minutes in release_1). `ROUTE_END_ITERATION` stops the router early, for a run that
 must end in time. `make signoff SIGNOFF_ARGS=--record` renews
 `runs/signoff.csv`, which the command writes and its `record` check reads.
 
@@ -194,49 +194,46 @@ revisions after it.
   registers at SS. On extracted wires the released tree gives 497.2 ps and
   89.9 ps (release_1), and the ECO revision's tree is the same. Skew passes
   at FF and at the port registers, where the requirements set it. The fourth
-  attempt (`cts_3`) takes the insertion to 396.4 ps mean and 442.5 ps max
-  with 73.4 ps of skew on placement parasitics (release_2, global route).
-  It has not reached an extracted-wire figure yet.
+  attempt (`cts_3`) gives 381.3 ps mean and 437.4 ps max insertion with 81.2
+  ps of skew at SS on extracted wires (release_3), and 53.9 ps at FF.
 - The ECO revision fails the mutant check: 25 of 30 mutants caught against
   85% (`eco_mutants_1`, and again on the RTL with the U1 fix,
-  `eco_mutants_2`). The survivor lets one bank's starvation count wrap from
-  3 to 0 while the queue head cannot start, where the rule holds it at 3.
-  The ECO's bank port check catches it with a checker inside the bank. Two
-  port-level attempts found no outcome that the ports show: a per-bank rate
-  part catches a count that never rises, not this one, and loads that hold
-  a backed-up head at 3 against grants for its own sender show only a
-  one-cycle swap of a message and a grant, which the interface allows in
-  both orders.
-- The ECO stage's router stops with DRT-1231 on pins of flops that the ECO
-  does not touch. The stage then lists those nets and make runs it again
-  with their wires taken off, which took three runs on signoff_6's
-  database and again in release_1. The failing pins have no ECO cell
-  beside them, and their neighbours did not change in the base revision's
-  route repair. The comparison of the access points that the base database
-  holds with those of the ECO stage's own pin access needs a routed
-  database of the current commit, and was not made.
-- Release 1.1 needs a finished release run of the current commit, which
-  will also give the first extracted-wire figures of the U1 fix and of the
-  new tree, and the ECO wire comparison's first figures. In release_2 the
-  new tree's gate nets kept the clock rule's double spacing on 7,048
-  register pins, and the detailed router left 22,346 markers after its
-  first iteration and 3,512 after its second, against a whole route stage
-  of 72 minutes in release_1. Commit ee306d4 takes the rule off those nets,
-  and its route has not been run.
+  `eco_mutants_2`, release_3). The survivor lets one bank's starvation
+  count wrap from 3 to 0 while the queue head cannot start, where the rule
+  holds it at 3. The ECO's bank port check catches it with a checker inside
+  the bank. Two port-level attempts found no outcome that the ports show: a
+  per-bank rate part catches a count that never rises, not this one, and
+  loads that hold a backed-up head at 3 against grants for its own sender
+  show only a one-cycle swap of a message and a grant, which the interface
+  allows in both orders.
+- The ECO stage's router stopped with DRT-1231 on pins of flops that the ECO
+  does not touch in signoff_6 and release_1, and make ran the stage again
+  with those nets' wires taken off. In release_3 the stage routed in one
+  run. The access points that the base database stores are the ones that a
+  new pin access finds (211,647 pins, none differs), and in the ECO stage's
+  own session only two pins of one cell left in place moved, with no
+  DRT-1231. The cause of the earlier stops is not found, so the retry stays,
+  and the stage now writes its comparison (`6_2_access_points.txt`) for the
+  next time.
+- Release 1.1 needs a release run of a commit with b53e8f0 and e3121df.
+  VALIDATION_PLACEHOLDER
 
 The base revision's closure came from the route stage's repair on the
 extracted wires, in the router's own session: the global-route estimate put
 setup at +4.7 ps, the extracted wires at -27.4 ps on one bank 5 path, and 4
 resized cells and 11 hold buffers on 137 nets took it to +12.1 ps. The
 global-route repair keeps a 35% slew margin, which left no slew violation
-on the extracted wires.
+on the extracted wires in release_1. In release_3 it left 30 on the
+scan-enable nets, which it had not repaired at all while case analysis held
+them; since b53e8f0 it repairs with the test inputs free.
 
 `make test` runs the sign-off command's function checks on both revisions,
 the ECO's bank port check and its negative, and the flow through placement.
 A clean clone of commit 801638f passed it in 18 min 34 s, while the release
-run's detailed router shared the machine (9d1c52d: 7 min 34 s alone). The scan shift simulation (about 5 minutes) runs in
-`make signoff`, not in CI. `make signoff` takes about 3.5 hours for both
-revisions on this machine (release_1).
+run's detailed router shared the machine (9d1c52d: 7 min 34 s alone). The
+scan shift simulation (about 5 minutes) runs in `make signoff`, not in CI.
+`make signoff` takes about two hours for both revisions on this machine
+(release_3; release_1 took 3.5 hours, most of it in the detailed router).
 
 The run names in the table are records under `runs/`, and `runs/index.rst`
 lists them with their commits.
