@@ -215,8 +215,9 @@ revisions after it.
   DRT-1231. The cause of the earlier stops is not found, so the retry stays,
   and the stage now writes its comparison (`6_2_access_points.txt`) for the
   next time.
-- Release 1.1 needs a release run of a commit with b53e8f0 and e3121df.
-  VALIDATION_PLACEHOLDER
+- Release 1.1 needs a finished release run of a commit with b53e8f0 and
+  e3121df. Each fix was tried alone on release_3's databases (run record
+  `release_3`), not yet in one run through sign-off.
 
 The base revision's closure came from the route stage's repair on the
 extracted wires, in the router's own session: the global-route estimate put
