@@ -459,10 +459,13 @@ the ungated registers, with the gates driving their registers directly.
 
 - A buffer beside the clock pin takes every load of the port net, so the
   top's driver sees one short net.
-- Before the tree is built, every gate over more than 24 registers is split
-  into clones of at most 24, grouped by halving the registers along the
-  longer side of their spread and placed at each group's centre (about 475
-  gates in all). The builder's root and leaf buffers below each gate are
+- Before the tree is built, every gate over more than 24 registers, or whose
+  registers spread over more than 40 um (half the perimeter of their box),
+  is split into clones of at most 24 within 40 um, grouped by halving the
+  registers along the longer side of their spread and placed at each
+  group's centre (about 530 gates in all). A gate that kept up to 15
+  registers over a 70 by 57 um box gave its clock pins 108 ps of slew at TT
+  against 60 ps (release_3). The builder's root and leaf buffers below each gate are
   then removed and the registers hang on the gate, sized ICGx2 to ICGx5 by
   its load. A gated register is then one gate below the top tree's leaves.
   The builder gets no insertion delay for the gates, since its estimate of
@@ -488,6 +491,10 @@ the ungated registers, with the gates driving their registers directly.
   branches carry the skew and get the hold buffers.
 - Hold is repaired at both corners with the test inputs free, so the shift
   paths are covered, and setup with them held as in the functional mode.
+  Slew and load are repaired with them free too, since the repair passes
+  over nets that case analysis holds constant, and the scan-enable nets
+  reach every gate clone. At global route that repair runs again on the
+  routed estimate until a pass changes nothing.
 
 IR budget
 ~~~~~~~~~
