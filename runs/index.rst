@@ -496,3 +496,12 @@ not produce the figure.
      - \-
      - 0
      - \-
+   * - :doc:`release_4` (base; not finished; sign-off FAIL: routing, one marker)
+     - e3121df
+     - sign-off
+     - +16.7
+     - 0
+     - +1.4
+     - 0
+     - 1
+     - 8,308

@@ -54,7 +54,12 @@ passed:
   renamed class 1's, which the check did not match to the RTL.
 
 Commits b53e8f0 (global route and clock tree) and e3121df (synthesis) answer
-them. The figures that release_3 gave otherwise: setup +15.4 ps, hold +10.2
+them. Their release run (`release_4`, commit e3121df) had not ended when this
+work landed: on the base revision the slew, clock and rtl checks then
+passed, and the routing check failed on one M2 spacing marker that the
+router could not clear, a scan link between two flops that abut the
+keep-out's routing blockage. That needs a placement blockage wider than the
+routing blockage, in the floorplan, and a new run. The figures that release_3 gave otherwise: setup +15.4 ps, hold +10.2
 ps at FF, 0 router markers, 58,984 cells, 79.5 mW, and the new tree at
 381.3 ps mean and 437.4 ps max insertion with 81.2 ps skew at SS on extracted
 wires. The table below stays that of release 1.0.
@@ -195,7 +200,9 @@ revisions after it.
   89.9 ps (release_1), and the ECO revision's tree is the same. Skew passes
   at FF and at the port registers, where the requirements set it. The fourth
   attempt (`cts_3`) gives 381.3 ps mean and 437.4 ps max insertion with 81.2
-  ps of skew at SS on extracted wires (release_3), and 53.9 ps at FF.
+  ps of skew at SS on extracted wires (release_3), and 53.9 ps at FF. With
+  the gates also cloned by spread (release_4): 408.3 ps mean, 437.9 ps max
+  and 62.3 ps of skew at SS.
 - The ECO revision fails the mutant check: 25 of 30 mutants caught against
   85% (`eco_mutants_1`, and again on the RTL with the U1 fix,
   `eco_mutants_2`, release_3). The survivor lets one bank's starvation
@@ -215,9 +222,12 @@ revisions after it.
   DRT-1231. The cause of the earlier stops is not found, so the retry stays,
   and the stage now writes its comparison (`6_2_access_points.txt`) for the
   next time.
-- Release 1.1 needs a finished release run of a commit with b53e8f0 and
-  e3121df. Each fix was tried alone on release_3's databases (run record
-  `release_3`), not yet in one run through sign-off.
+- Release 1.1 needs a finished release run of a commit with b53e8f0,
+  e3121df and a fix for the keep-out edge. In release_4 (e3121df, not
+  finished when this work landed) the base revision's slew, clock and rtl
+  checks passed and its routing check failed on one marker at the
+  keep-out's west edge (run record `release_4`); the ECO revision had not
+  run.
 
 The base revision's closure came from the route stage's repair on the
 extracted wires, in the router's own session: the global-route estimate put
