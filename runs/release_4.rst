@@ -59,11 +59,12 @@ x = 184.68 um. The net is the scan link from ``grant_data[25]_reg`` to
 um, 0.108 um from the keep-out. The placement blockage of the keep-out has
 the same edge as its routing blockage, so a cell may abut it, and a wire to
 a pin at the cell's east edge then has no room on M2. The router spent
-iterations 4 to 64 on it. release_3 placed no pin there. Commit 10f045a adds two
+iterations 4 to 64 on it. release_3 placed no pin there. Commit 10f045a added two
 placement blockages, 1.08 um wide, along the keep-out's west and south
-edges, so that cells keep that far from its routing blockage. Its
-floorplan stage gave the same rows, endcaps and taps as this run's; it has
-not been placed and routed in a release run.
+edges. Its placement stopped on the placement check (DPL-0033): the rows'
+endcaps and taps at the keep-out's west edge then stood inside the new
+blockage. It was reverted; a fix has to cut the rows or move those cells
+with it, and is not made.
 
 Base revision sign-off
 ----------------------

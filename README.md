@@ -58,8 +58,9 @@ them. Their release run (`release_4`, commit e3121df) had not ended when this
 work landed: on the base revision the slew, clock and rtl checks then
 passed, and the routing check failed on one M2 spacing marker that the
 router could not clear, a scan link between two flops that abut the
-keep-out's routing blockage. Commit 10f045a keeps cells 1.08 um off the keep-out's west
-and south edges; it has been through the flow to placement only. The figures that release_3 gave otherwise: setup +15.4 ps, hold +10.2
+keep-out's routing blockage. A placement blockage beside the keep-out (10f045a) put the
+endcaps and taps of the rows there inside it and failed the placement check,
+so it was reverted; the fix is still to make, in the floorplan. The figures that release_3 gave otherwise: setup +15.4 ps, hold +10.2
 ps at FF, 0 router markers, 58,984 cells, 79.5 mW, and the new tree at
 381.3 ps mean and 437.4 ps max insertion with 81.2 ps skew at SS on extracted
 wires. The table below stays that of release 1.0.
@@ -223,7 +224,7 @@ revisions after it.
   and the stage now writes its comparison (`6_2_access_points.txt`) for the
   next time.
 - Release 1.1 needs a finished release run of a commit with b53e8f0,
-  e3121df and 10f045a (the keep-out edge). In release_4 (e3121df, not
+  e3121df and a fix for the keep-out edge. In release_4 (e3121df, not
   finished when this work landed) the base revision's slew, clock and rtl
   checks passed and its routing check failed on one marker at the
   keep-out's west edge (run record `release_4`); the ECO revision had not
