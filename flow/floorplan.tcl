@@ -72,17 +72,6 @@ odb::dbBlockage_create $block {*}$keepout
 foreach layer {M1 M2 M3 M4} {
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$keepout
 }
-# Cells stay 1.08 um (five M2 pitches) off the keep-out's west and south edges, so that a wire to a
-# pin at a cell's edge has room beside the routing blockage. In release_4 two flops abutted the west
-# edge, 0.108 um off it, and the router could not clear an M2 spacing fault on their scan link.
-# The strips are blockages of their own, so the keep-out keeps its exact share.
-set keepout_margin 1.08
-odb::dbBlockage_create $block \
-  [ord::microns_to_dbu [expr {$keepout_x0 - $keepout_margin}]] [ord::microns_to_dbu [expr {$keepout_y0 - $keepout_margin}]] \
-  [ord::microns_to_dbu $keepout_x0] [ord::microns_to_dbu $die_height]
-odb::dbBlockage_create $block \
-  [ord::microns_to_dbu $keepout_x0] [ord::microns_to_dbu [expr {$keepout_y0 - $keepout_margin}]] \
-  [ord::microns_to_dbu $die_width] [ord::microns_to_dbu $keepout_y0]
 
 # Rows under the keep-out stop at its west edge, so that no tap or rail is placed there. The row
 # just below it goes too, because its upper rail would lie on the keep-out edge.

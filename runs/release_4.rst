@@ -116,7 +116,6 @@ and 2.3 ps of skew.
 Not run when the work landed
 ----------------------------
 
-The project's own checks on the base revision did run: the scan shift,
-four-state and floorplan checks passed, and the four-state check's negative
-run failed as it must. Not run by then: the ECO revision (stage, wire
-comparison, sign-off, own checks) and ``signoff run --release``.
+The project's own checks after the target check (scan shift, four-state,
+floorplan), the whole ECO revision (stage, wire comparison, sign-off, own
+checks) and ``signoff run --release``.
