@@ -116,6 +116,10 @@ and 2.3 ps of skew.
 Not run when the work landed
 ----------------------------
 
-The project's own checks after the target check (scan shift, four-state,
-floorplan), the whole ECO revision (stage, wire comparison, sign-off, own
-checks) and ``signoff run --release``.
+The project's own checks on the base revision did run: the scan shift,
+four-state and floorplan checks passed, and the four-state check's negative
+run failed as it must. The ECO stage was routing when the work landed; its
+access-point comparison had found no pin of a cell left in place whose
+preferred point moved, and its router had given no DRT-1231 by then. Not
+run: the rest of the ECO revision (wire comparison, sign-off, own checks)
+and ``signoff run --release``.
