@@ -420,7 +420,11 @@ the starting utilisation of 52% of the outline less the keep-out need
 
 - The keep-out in the north-east corner is a scaled copy of the outline,
   59.94 x 39.96 um, which is 6.0% of the die. It carries a placement
-  blockage and routing obstructions on M1 to M4, and no row reaches into it.
+  blockage and routing obstructions on M1 to M4. Rows stop 1.08 um short of
+  its west edge, and rows whose top is less than 1.08 um below its south edge
+  are cut the same way, so no cell comes nearer to it than 1.08 um. With
+  cells abutting it, the router left one M2 spacing marker between a flop's
+  pin wire and the routing obstruction (run record `release_4`).
 - The eight banks stand in one row, 84 um tall, as four pairs. In each pair
   the west bank is MY and the east bank R0, so both pin edges face a shared
   channel. The row spans 213.76 um, which leaves 4 x 20.0 um of channel

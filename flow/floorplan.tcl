@@ -73,17 +73,21 @@ foreach layer {M1 M2 M3 M4} {
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$keepout
 }
 
-# Rows under the keep-out stop at its west edge, so that no tap or rail is placed there. The row
-# just below it goes too, because its upper rail would lie on the keep-out edge.
+# Rows under the keep-out stop $keepout_cell_gap short of its west edge, and rows whose top lies
+# closer than that below its south edge are cut the same way, so that no tap, rail or cell comes
+# nearer to the keep-out than the gap. With cells abutting it, the router left a spacing marker
+# between a flop's pin wire and the routing blockage on M2.
 set keepout_left [ord::microns_to_dbu $keepout_x0]
 set keepout_bottom [ord::microns_to_dbu $keepout_y0]
+set cut_end [ord::microns_to_dbu [expr {$keepout_x0 - $keepout_cell_gap}]]
+set cut_top [ord::microns_to_dbu [expr {$keepout_y0 - $keepout_cell_gap}]]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] < $keepout_bottom || [$box xMax] <= $keepout_left} {
+  if {[$box yMax] <= $cut_top || [$box xMax] <= $cut_end} {
     continue
   }
   set site_width [[$row getSite] getWidth]
-  set sites [expr {($keepout_left - [$box xMin]) / $site_width}]
+  set sites [expr {($cut_end - [$box xMin]) / $site_width}]
   lassign [$row getOrigin] x y
   set row_args [list [$row getName] [$row getSite] $x $y [$row getOrient] [$row getDirection] $sites [$row getSpacing]]
   odb::dbRow_destroy $row

@@ -106,6 +106,10 @@ set start_utilisation 0.52
 set outline_width 244.62
 set outline_height 163.08
 set keepout_share 0.06
+# Standard cells stay this far off the keep-out's west and south edges, so that a wire to a pin
+# at a cell's edge has tracks beside the keep-out's routing blockage. A multiple of the site
+# width and of the row height.
+set keepout_cell_gap 1.08
 set bank_channel 20.0
 set macro_halo 2.0
 set tap_cell TAPCELL_ASAP7_75t_$primary_vt
