@@ -505,3 +505,12 @@ not produce the figure.
      - 0
      - 1
      - 8,308
+   * - :doc:`release_5` (release 1.1; base PASS; ECO FAIL: electrical, OPEN: mutants)
+     - ff163ba
+     - sign-off
+     - +5.3
+     - 0
+     - +1.4
+     - 0
+     - 0
+     - 8,290

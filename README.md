@@ -9,89 +9,76 @@ per-class group summaries and weighted round robin, paces grants through token
 buckets into a 128x64 output queue, and limits the credit in flight from the
 receive-buffer depth. The flat block `csch` has eleven SRAM macros.
 
-![csch floorplan: macros, cells by unit, keep-out, pins and M5 to M7 wires](runs/release_3/floorplan.png)
+![csch floorplan: macros, cells by unit, keep-out, pins and M5 to M7 wires](runs/release_5/floorplan.png)
 
-The picture is the final layout of commit f755bcc (release_3), drawn by
+The picture is the final layout of commit ff163ba (release_5), drawn by
 `flow/floorplan_picture.tcl`, which `make signoff` also runs on the final
 database.
 
-Release 1.0 is commit 9d1c52d. Its release run (run record `release_1`),
-one `make signoff` from a clean checkout, rebuilt both revisions and gave
-every figure below. **The design is not signed off.** The base revision
-passes the whole sign-off run (`signoff run signoff/csch.toml` gives SIGNOFF
-PASS), and the project's scan shift, four-state and floorplan checks pass on
-both revisions. Three items stay open, each listed in `signoff/pending`:
+Release 1.1 is commit ff163ba. Its release run (run record `release_5`),
+one `make signoff` from a clean checkout in 2 h 50 min, rebuilt both
+revisions and gave every figure below. **The design is not signed off.**
 
-- on each revision, the plan's own clock-tree budgets (insertion at most
+- The base revision passes the whole sign-off run: `signoff run
+  signoff/csch.toml` gives SIGNOFF PASS, and the project's scan shift,
+  four-state and floorplan checks pass.
+- The ECO revision ends in SIGNOFF FAIL on one check, electrical: 8 input
+  pins of new arbiter cells in banks 4 to 7 at up to 361 ps of slew against
+  320 ps, all loads of one 48-pin base net that the ECO joins. The ECO stage
+  repaired only when its own paths failed timing, and they did not. Its
+  mutant check is OPEN, 25 of 30 mutants caught against 85%. Every other
+  check of the command, equivalence and the frozen base layout among them,
+  passes, and so do its scan shift, four-state and floorplan checks.
+- On both revisions the plan's own clock-tree budgets (insertion at most
   400 ps and skew at most 60 ps over all registers at SS), which the
-  requirements do not set:
-  497.2 ps and 89.9 ps on the base revision and 496.9 ps and 89.7 ps on the
-  ECO revision, after three attempts on the tree;
-- the ECO revision's mutant check, 25 of 30 mutants caught against 85%,
-  which leaves its sign-off run OPEN. Every other check of the command,
-  equivalence and the frozen base layout among them, passes on it.
+  requirements do not set, are missed: 422.0 ps max insertion (382.0 ps
+  mean) and 78.7 ps skew on the base revision, after four attempts on the
+  tree.
 
-The ECO revision is laid out by the ECO stage on the base revision's routed
-database: 160 cells added, none moved, equivalence to the patched RTL
-proved. `signoff run --release` was not run, since items are open.
+Each miss is listed in `signoff/pending` with its figure and cause.
+`signoff run --release` was not run, since the ECO revision fails.
 
-Release 1.1 is not declared yet. Since release 1.0, the scheduler's in-row
-pick has a fix for the review case U1, in which two rows of one class
-starved half of their senders (run record `review_4`), and the clock tree
-is built anew, with the gates driving their registers directly (`cts_3`).
-The release run of commit f755bcc (`release_3`) finished in about two hours
-and ended in SIGNOFF FAIL on both revisions, on three checks that release_1
-passed:
+Since release 1.0, the scheduler's in-row pick has a fix for the review case
+U1, in which two rows of one class starved half of their senders (run
+record `review_4`); the clock tree is built anew, with the gates driving
+their registers directly and cloned by size and spread (`cts_3`); the
+global-route repair buffers the scan-enable nets; synthesis keeps the small
+arrays under their RTL names; and the rows keep 1.08 um off the keep-out
+(release_4 left one router marker where a flop abutted it).
 
-- slew: 30 test-enable pins of clock gates and registers in banks 5 and 6 at
-  up to 373 ps against 320 ps, since the global-route repair ran with the
-  test inputs held constant and so never buffered the scan-enable nets that
-  the gates' clones stretch down a bank;
-- clock slew at TT: 46 register clock pins at up to 108 ps against 60 ps,
-  under three gates that drive up to 15 registers spread over as much as 70
-  by 57 um;
-- rtl: synthesis merged the four deficit counters into two wide words and
-  renamed class 1's, which the check did not match to the RTL.
-
-Commits b53e8f0 (global route and clock tree) and e3121df (synthesis) answer
-them. Their release run (`release_4`, commit e3121df) had not ended when this
-work landed: on the base revision the slew, clock and rtl checks then
-passed, and the routing check failed on one M2 spacing marker that the
-router could not clear, a scan link between two flops that abut the
-keep-out's routing blockage. A placement blockage beside the keep-out (10f045a) put the
-endcaps and taps of the rows there inside it and failed the placement check,
-so it was reverted; the fix is still to make, in the floorplan. The figures that release_3 gave otherwise: setup +15.4 ps, hold +10.2
-ps at FF, 0 router markers, 58,984 cells, 79.5 mW, and the new tree at
-381.3 ps mean and 437.4 ps max insertion with 81.2 ps skew at SS on extracted
-wires. The table below stays that of release 1.0.
+After release 1.1, the ECO stage repairs slew on the nets that it changes
+before it routes them (the fix for the electrical miss above). It was run
+on release_5's base database only, not in a clean release run; see Open
+items.
 
 | Target | Specification | Base revision | ECO revision |
 |---|---|---|---|
-| Core clock, setup | 1,205 ps at SS, 36 ps uncertainty, 5% OCV | +12.1 ps, both modes | +7.2 ps |
-| Hold | at SS and FF, 8 ps uncertainty | +32.7 ps SS, +22.7 ps TT, +10.0 ps FF, both modes | +31.5, +23.2, +9.8 ps |
-| Slew, capacitance | Liberty limits (320 ps) | 0 pins over, worst 280 ps at SS | 0 pins over |
-| Port-register skew | 5% of the period (60.25 ps) | 28.4 ps at SS | 28.5 ps |
+| Core clock, setup | 1,205 ps at SS, 36 ps uncertainty, 5% OCV | +5.3 ps, both modes | +5.5 ps |
+| Hold | at SS and FF, 8 ps uncertainty | +4.8 ps SS, +8.5 ps TT, +1.4 ps FF, both modes | +7.3, +6.0, +3.7 ps |
+| Slew, capacitance | Liberty limits (320 ps) | 0 pins over, worst 266 ps at SS | **8 pins over, up to 361 ps at SS** |
+| Port-register skew | 5% of the period (60.25 ps) | 24.4 ps at SS | 24.3 ps |
 | Sustained throughput | 1,000 grants per 1,000 cycles | 1,000 (`FIGURE grants_per_kcycle`) | 1,000 |
 | Lone sender re-grant | at most 7 cycles | 6 cycles | 6 cycles, also with the sender's bank flooded |
-| Cells | about 45,000 | 56,243 synthesised, 61,747 placed and routed | 56,592 synthesised, 61,867 |
+| Two-row incast (review case U1) | every sender granted in every 256 cycles | longest gap 128 cycles | 128 cycles |
+| Cells | about 45,000 | 55,220 synthesised, 59,979 placed and routed | 56,515 synthesised, 60,099 |
 | `NUM_CLASSES` | 4 to 12, planned 8 | 4 (run synth_classes) | 4 |
 | Outline | at most 39,893 um2 (locked) | 244.62 x 163.08 um | same |
-| Starting utilisation | 52% of the outline less the keep-out | 52.3% | same |
-| SLVT share | at most 25% of cells | 11.9% | 11.9% |
-| Clock insertion and skew (plan budgets) | 400 ps and 60 ps at SS | **497.2 ps and 89.9 ps** over all registers; 47.9 ps skew at FF | **496.9 ps and 89.7 ps** |
-| Routing | M1 to M7, no marker | 0 markers, 481,257 um | 0 markers, 483,690 um |
-| Static IR drop | at most 3% per rail | 2.79% VDD, 2.37% VSS (fed at the M9 pins); 0.84% at the bank port arbiters (signoff_6) | the same |
-| Power | | 78.8 mW at TT on the sustained workload | 78.9 mW |
+| Starting utilisation | 52% of the outline less the keep-out | 52.1% | same |
+| SLVT share | at most 25% of cells | 11.5% | 11.5% |
+| Clock insertion and skew (plan budgets) | 400 ps and 60 ps at SS | **382.0 ps mean, 422.0 ps max, 78.7 ps skew** over all registers; 51.5 ps skew at FF | **382.7, 422.6 and 78.5 ps** |
+| Routing | M1 to M7, no marker | 0 markers, 448,074 um | 0 markers, 450,821 um |
+| Static IR drop | at most 3% per rail | 2.81% VDD, 2.38% VSS (fed at the M9 pins); 0.84% at the bank port arbiters (signoff_6) | the same |
+| Power | | 79.95 mW at TT on the sustained workload | 80.0 mW |
 | DRC, LVS, equivalence, crossings, RTL match, gate simulation, clocks, routing, grid | pass | pass (DRC on the windows that the command samples) | pass, and the frozen base layout |
 | Scan shift, four-state, floorplan | pass | pass | pass, chains balanced without the 16 new flops |
-| ECO cells added and moved | at most 400 | | 160 added, 0 moved, 40 removed, 243 nets rerouted |
-| RTL coverage | 90% of lines and branches | pass | pass |
+| ECO cells added and moved | at most 400 | | 160 added, 0 moved, 40 removed, 246 nets routed again, 128 nets with changed wires |
+| RTL coverage | 90% of lines and branches | 98.6% and 98.2% | 99.4% and 98.5% |
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | **25 of 30**, 19 of 20 |
 
-Every figure in the table is of release_1, the release run of commit 9d1c52d
-(RTL 165c423), unless the row names another run. The same figures came
-earlier from signoff_6 (commit 63e6308) and eco_1 (commit 56df45b), which
-release_1 repeated exactly.
+Every figure in the table is of release_5, the release run of commit
+ff163ba, unless the row names another run. Release 1.0 (commit 9d1c52d,
+run record `release_1`) gave +12.1 ps setup, +10.0 ps hold at FF, 497.2 ps
+insertion and 89.9 ps skew, and passed the ECO revision's slew check.
 
 Figures that rest on the macros' timing are estimates, because the SRAM
 Liberty is typical only and carries a 10% derate.
@@ -134,9 +121,9 @@ connections, `signoff run --early` on the placed database, the floorplan and
 scan check, and the four-state simulation with its negative run. Each stage
 keeps a hash of its inputs, so it is redone when an input's content changes.
 `THREADS` (default 8) pins the thread count, and `ROUTE_THREADS` (default
-14) that of the detailed router, which runs alone and took 27 minutes
-with its repair and second call in release_3 (72 minutes in release_1). `ROUTE_END_ITERATION` stops the router early, for a run that
-must end in time. `make signoff SIGNOFF_ARGS=--record` renews
+14) that of the detailed router, which runs alone and took 19 minutes in
+release_5 (72 minutes in release_1). `ROUTE_END_ITERATION` stops the router
+early, for a run that must end in time. `make signoff SIGNOFF_ARGS=--record` renews
 `runs/signoff.csv`, which the command writes and its `record` check reads.
 
 `make signoff` runs `signoff run signoff/csch.toml` on the final layout (every
@@ -197,13 +184,18 @@ revisions after it.
 `signoff/pending` lists what is still open:
 
 - The plan's clock-tree budgets of 400 ps insertion and 60 ps skew over all
-  registers at SS. On extracted wires the released tree gives 497.2 ps and
-  89.9 ps (release_1), and the ECO revision's tree is the same. Skew passes
-  at FF and at the port registers, where the requirements set it. The fourth
-  attempt (`cts_3`) gives 381.3 ps mean and 437.4 ps max insertion with 81.2
-  ps of skew at SS on extracted wires (release_3), and 53.9 ps at FF. With
-  the gates also cloned by spread (release_4): 408.3 ps mean, 437.9 ps max
-  and 62.3 ps of skew at SS.
+  registers at SS. In release_5 the tree gives 382.0 ps mean and 422.0 ps
+  max insertion with 78.7 ps of skew at SS, and 51.5 ps at FF; the ECO
+  revision's tree is the same. Skew passes at FF and at the port registers,
+  where the requirements set it. Release 1.0's tree gave 497.2 ps and 89.9
+  ps (release_1); the best skew of the fourth attempt (`cts_3`) was 62.3 ps
+  at SS (release_4), with 437.9 ps max insertion.
+- The ECO revision's slew check in release_5: 8 pins at 342 to 361 ps
+  against 320 ps at SS, the B pins of the new cells `_21_` and `_32_` of
+  the bank port arbiters of banks 4 to 7, all loads of one 48-pin base net
+  driven by a BUFx3. The ECO stage then repaired only when its own paths
+  failed timing. The next commit repairs slew on the changed nets before
+  they are routed (see below); a clean release run of it is still to make.
 - The ECO revision fails the mutant check: 25 of 30 mutants caught against
   85% (`eco_mutants_1`, and again on the RTL with the U1 fix,
   `eco_mutants_2`, release_3). The survivor lets one bank's starvation
@@ -215,26 +207,21 @@ revisions after it.
   show only a one-cycle swap of a message and a grant, which the interface
   allows in both orders.
 - The ECO stage's router stopped with DRT-1231 on pins of flops that the ECO
-  does not touch in signoff_6 and release_1, and make ran the stage again
-  with those nets' wires taken off. In release_3 the stage routed in one
-  run. The access points that the base database stores are the ones that a
-  new pin access finds (211,647 pins, none differs), and in the ECO stage's
-  own session only two pins of one cell left in place moved, with no
-  DRT-1231. The cause of the earlier stops is not found, so the retry stays,
-  and the stage now writes its comparison (`6_2_access_points.txt`) for the
-  next time.
-- Release 1.1 needs a finished release run of a commit with b53e8f0,
-  e3121df and a fix for the keep-out edge. In release_4 (e3121df, not
-  finished when this work landed) the base revision's slew, clock and rtl
-  checks passed and its routing check failed on one marker at the
-  keep-out's west edge (run record `release_4`); the ECO revision had not
-  run.
+  does not touch in signoff_6, release_1 and release_5, and make ran the
+  stage again with those nets' wires taken off (three runs in release_5).
+  In release_3 the stage routed in one run. The access points that the base
+  database stores are the ones that a new pin access finds (211,647 pins,
+  none differs). In release_5 the two failing pins were on nets with no pin
+  on an ECO cell, and neither was among the four pins whose preferred
+  access points the stage's own pin access moved, so a moved access point
+  is not the cause. The cause is not found, and the retry stays.
 
-The base revision's closure came from the route stage's repair on the
-extracted wires, in the router's own session: the global-route estimate put
-setup at +4.7 ps, the extracted wires at -27.4 ps on one bank 5 path, and 4
-resized cells and 11 hold buffers on 137 nets took it to +12.1 ps. The
-global-route repair keeps a 35% slew margin, which left no slew violation
+In release 1.0 the base revision's closure came from the route stage's
+repair on the extracted wires, in the router's own session: the global-route
+estimate put setup at +4.7 ps, the extracted wires at -27.4 ps on one bank 5
+path, and 4 resized cells and 11 hold buffers on 137 nets took it to +12.1
+ps. In release_5 the extracted wires met timing (+5.3 ps setup, +3.6 ps
+hold) and no repair ran. The global-route repair keeps a 35% slew margin, which left no slew violation
 on the extracted wires in release_1. In release_3 it left 30 on the
 scan-enable nets, which it had not repaired at all while case analysis held
 them; since b53e8f0 it repairs with the test inputs free.
@@ -244,8 +231,10 @@ the ECO's bank port check and its negative, and the flow through placement.
 A clean clone of commit 801638f passed it in 18 min 34 s, while the release
 run's detailed router shared the machine (9d1c52d: 7 min 34 s alone). The
 scan shift simulation (about 5 minutes) runs in `make signoff`, not in CI.
-`make signoff` takes about two hours for both revisions on this machine
-(release_3; release_1 took 3.5 hours, most of it in the detailed router).
+`make signoff` takes about three hours for both revisions on this machine
+(release_5: 2 h 50 min, of which 1 h 41 min for the base revision and
+its sign-off; release_1 took 3.5 hours, most of it in the detailed router).
+A clean clone of ff163ba passed `make test` in 8 min 48 s.
 
 The run names in the table are records under `runs/`, and `runs/index.rst`
 lists them with their commits.
