@@ -180,14 +180,13 @@ registers, from the clock pin on extracted wires, is:
      - 95 ps
 
 These are the base revision's figures from the sign-off run of signoff_6,
-the tree of release 1.0. The ECO revision's differ by less than 1 ps. The
-current commit builds a new tree (run record cts_3), in which the clock
-gates drive their registers directly and a buffer beside the clock pin
-takes the port's load. On extracted wires in release_3 (commit f755bcc),
-the sign-off command's clock arrival figures were 356, 260 and 205 ps for
-``clk_core`` and 141, 99 and 75 ps for ``clk_csr`` at SS, TT and FF. That
-run failed sign-off, and the later commits clone more gates, so these
-figures stand only until the next release run.
+the tree of release 1.0. Release 1.1 (commit ff163ba) builds a new tree (run
+record cts_3), in which the clock gates drive their registers directly and
+a buffer beside the clock pin takes the port's load. On extracted wires in
+its release run release_5, the sign-off command's mean clock arrival figures
+were 356, 260 and 205 ps for ``clk_core`` and 140, 98 and 74 ps for
+``clk_csr`` at SS, TT and FF, and the ECO revision's differ by less than
+1 ps.
 
 The ECO revision keeps the base revision's clock tree. Its 16 new flops hang
 on existing leaf nets of ``clk_core``.
@@ -238,10 +237,12 @@ and ``grant_ready`` goes only into the skid buffer there.
 Timing, congestion and IR
 -------------------------
 
-The base revision's figures come from the sign-off run of signoff_6, on
-extracted wires with 5% OCV, and the ECO revision's from eco_1. The release
-run release_1 (commit 9d1c52d) rebuilt both databases and repeated every
-figure of this section. Paths through the macros are estimates, since
+The figures below are release 1.0's: the base revision's from the sign-off
+run of signoff_6, on extracted wires with 5% OCV, and the ECO revision's
+from eco_1. The release run release_1 (commit 9d1c52d) rebuilt both
+databases and repeated every figure of this section. Release 1.1's figures
+(run record release_5) are in the README's table: setup +5.3 ps at SS, hold
++1.4 ps at FF, no router marker, 2.81% static IR drop. Paths through the macros are estimates, since
 the macros' Liberty is typical only.
 
 .. list-table::
