@@ -589,6 +589,76 @@ proc drop_wires {names} {
   }
 }
 
+# SLEW ON THE CHANGED NETS
+# The new cells join existing nets as loads. In release_5 a 48-load net that gained the B pins of
+# two new cells in each of banks 4 to 7 reached 361 ps at those pins on the extracted wires, over
+# the 320 ps limit, and the repair on extracted wires below, which only a timing failure starts, did
+# not run. Before the route, repair_design therefore works on the changed nets with the margin of
+# the base flow's repair before routing, on a placement estimate. Every cell of the base layout and
+# every net that the ECO did not change is dont_touch while it runs, except the cells on the changed
+# nets, since a load that is dont_touch cannot be moved behind a buffer (RSZ-3006). A cell of the
+# base layout that the repair resizes gets its old master back, so no frozen cell changes size or
+# place; the extracted slew check then shows what is left.
+estimate_parasitics -placement
+puts "changed nets before the slew repair: [sta::max_slew_violation_count] pins over the slew limit on the placement estimate"
+set before_slew_repair [cell_places]
+set on_changed_nets [dict create]
+foreach name [dict keys $changed_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      dict set on_changed_nets [[$iterm getInst] getName] 1
+    }
+  }
+}
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![$inst isDoNotTouch] && [dict exists $start_cells $name] && ![dict exists $created $name]
+      && ![dict exists $on_changed_nets $name]} {
+    lappend held $inst
+  }
+}
+foreach net [$block getNets] {
+  if {![$net isDoNotTouch] && ![dict exists $changed_nets [$net getName]]} {
+    lappend held $net
+  }
+}
+foreach object $held {
+  $object setDoNotTouch 1
+}
+repair_design -slew_margin $slew_margin_before_route -cap_margin 10
+foreach object $held {
+  $object setDoNotTouch 0
+}
+set restored 0
+foreach name [dict keys $on_changed_nets] {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [dict exists $start_cells $name] && ![dict exists $created $name]} {
+    set master [lindex [dict get $start_cells $name] 0]
+    if {[[$inst getMaster] getName] ne $master} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      incr restored
+    }
+  }
+}
+puts "slew repair: $restored cells of the base layout given their old master back"
+legalise $before_slew_repair
+set slew_buffers 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before_slew_repair [$inst getName]]} {
+    incr slew_buffers
+    dict set created [$inst getName] 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        dict set changed_nets [[$iterm getNet] getName] 1
+        dict set eco_nets [[$iterm getNet] getName] 1
+      }
+    }
+  }
+}
+puts "slew repair before routing: $slew_buffers buffers, [sta::max_slew_violation_count] pins over the slew limit on the placement estimate"
+
 # In an incremental global route the wires of every other net count as blockages, and a reroute of
 # two nets stopped on one M2 gcell over capacity (GRT-0116). The detailed router resolves such
 # overflow, so it is allowed here and in the repair below.

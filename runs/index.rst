@@ -514,3 +514,12 @@ not produce the figure.
      - 0
      - 0
      - 8,290
+   * - :doc:`eco_route_3` (ECO stage on release_5's base; ECO sign-off passes electrical, OPEN: mutants)
+     - ff163ba + slew repair
+     - ECO sign-off
+     - +5.6
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 8,306

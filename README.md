@@ -35,8 +35,10 @@ revisions and gave every figure below. **The design is not signed off.**
   mean) and 78.7 ps skew on the base revision, after four attempts on the
   tree.
 
-Each miss is listed in `signoff/pending` with its figure and cause.
-`signoff run --release` was not run, since the ECO revision fails.
+The clock budgets and the mutant check are listed in `signoff/pending` with
+their figures and causes; the slew miss was listed at the release and is
+fixed since (below). `signoff run --release` was not run, since the ECO
+revision fails.
 
 Since release 1.0, the scheduler's in-row pick has a fix for the review case
 U1, in which two rows of one class starved half of their senders (run
@@ -47,9 +49,11 @@ arrays under their RTL names; and the rows keep 1.08 um off the keep-out
 (release_4 left one router marker where a flop abutted it).
 
 After release 1.1, the ECO stage repairs slew on the nets that it changes
-before it routes them (the fix for the electrical miss above). It was run
-on release_5's base database only, not in a clean release run; see Open
-items.
+before it routes them, the fix for the electrical miss above. Run on
+release_5's base build folder (run record `eco_route_3`), it inserted 3
+buffers on that net, and the ECO revision's electrical and frozen-layout
+checks passed (worst slew 272.7 ps), with 163 cells added and 0 moved. That
+was not a clean release run; see Open items.
 
 | Target | Specification | Base revision | ECO revision |
 |---|---|---|---|
@@ -190,12 +194,14 @@ revisions after it.
   where the requirements set it. Release 1.0's tree gave 497.2 ps and 89.9
   ps (release_1); the best skew of the fourth attempt (`cts_3`) was 62.3 ps
   at SS (release_4), with 437.9 ps max insertion.
-- The ECO revision's slew check in release_5: 8 pins at 342 to 361 ps
-  against 320 ps at SS, the B pins of the new cells `_21_` and `_32_` of
-  the bank port arbiters of banks 4 to 7, all loads of one 48-pin base net
-  driven by a BUFx3. The ECO stage then repaired only when its own paths
-  failed timing. The next commit repairs slew on the changed nets before
-  they are routed (see below); a clean release run of it is still to make.
+- The ECO revision's slew check failed in release 1.1 (release_5): 8 pins
+  at 342 to 361 ps against 320 ps at SS, the B pins of the new cells `_21_`
+  and `_32_` of the bank port arbiters of banks 4 to 7, all loads of one
+  48-pin base net driven by a BUFx3. The ECO stage then repaired only when
+  its own paths failed timing. Since the fix that followed the release, the
+  check passes on a rerun of the ECO stage (`eco_route_3`), so the item is
+  no longer in `signoff/pending`; a clean release run with the fix is still
+  to make.
 - The ECO revision fails the mutant check: 25 of 30 mutants caught against
   85% (`eco_mutants_1`, and again on the RTL with the U1 fix,
   `eco_mutants_2`, release_3). The survivor lets one bank's starvation
