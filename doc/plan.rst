@@ -54,7 +54,7 @@ Planned size
 
 The requirements estimate about 45,000 cells. At 4 classes, the lowest
 setting they accept, the RTL of the freeze gave 55,607 cells after synthesis
-and 55,481 placed after global route, so we plan for about 55,500 placed
+and 55,481 placed after global route, so the plan is for about 55,500 placed
 cells. Each class adds about 1,350 cells (group arbiter, class column, token
 bucket, deficit counter and registers), and 8 classes gave 61,293 after
 synthesis. The split by unit below comes from a synthesis of the current RTL
@@ -133,7 +133,7 @@ the 10% derate and every figure that rests on them is an estimate. The
 register files have separate read and write ports and a bit write mask. Read
 data appears in the cycle after the read, and a read of the row being written
 at the same edge returns the old row. The shipped register-file models have
-the wrong ports, so we keep our own models of all three macros in tb/macros.
+the wrong ports, so the project keeps its own models of all three macros in tb/macros.
 
 Sender state and IDs
 --------------------

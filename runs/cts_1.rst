@@ -89,7 +89,7 @@ then put delay cells on paths that setup needs.
 Shortening the delay chains
 ---------------------------
 
-We tried a step after the tree that shortens each chain of delay buffers
+A step after the tree was tried that shortens each chain of delay buffers
 until the registers below it clock no later than the mean of the others. It
 ran in a separate build folder, from commit fca041a with the step added, at
 8 threads. Against the mean, the chains were nearly right: the six-buffer chain of the ungated registers was

@@ -12,8 +12,8 @@ step is in commit 8078d52.
 Cause
 -----
 
-We read the slow-corner clock arrival of every register and of every clock
-gate's clock pin on the stage's database, with placement parasitics. The
+The slow-corner clock arrival of every register and of every clock
+gate's clock pin was read on the stage's database, with placement parasitics. The
 spread lies in the arrivals at the gates' clock pins, not below them:
 
 .. list-table::

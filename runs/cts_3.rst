@@ -138,7 +138,7 @@ counted by name.
      - 112
      - 90
 
-We keep the new tree. Timing is met on both at global route, and the new
+The new tree is kept. Timing is met on both at global route, and the new
 tree has about 110 ps less insertion, 1,058 fewer hold buffers, 1,339 fewer cells
 and 22% less clock power, for 2.6 ps less setup slack and 14 ps more skew
 at FF, which still passes there.

@@ -52,8 +52,8 @@ Both pins belong to flops that the ECO does not move, on nets (``_01427_``
 and ``net9030``) that it does not change. The router finds the access points
 of every pin again in its own session and raises DRT-1231 when none of a
 pin's access points lies inside the tile in which the pin's old wire ends.
-We did not find out why the access points of these two pins differ from the
-ones that signoff_6's router used. A first try ran ``pin_access`` before the
+Why the access points of these two pins differ from the
+ones that signoff_6's router used was not found. A first try ran ``pin_access`` before the
 incremental global route: after it the stage found all 63,180 nets
 without wires, and the run was stopped.
 
@@ -119,8 +119,8 @@ one:
    SIGNOFF FAIL csch_eco (not signed off): 28 passed; failed: mutants
 
 Equivalence proved all 99 outputs and the next states of all 8,439
-registers equal to the patched RTL's netlist. We first read the surviving
-mutant as one bank's starvation count held at 0. The mutated netlist shows
+registers equal to the patched RTL's netlist. The surviving mutant was
+first read as one bank's starvation count held at 0. The mutated netlist shows
 instead a count that wraps from 3 to 0 (run record eco_mutants_1, which
 covers the test added for it). The miss stands in ``signoff/pending``.
 

@@ -3,7 +3,7 @@ Mutant check of the ECO revision (eco_mutants_1)
 
 The ECO revision's sign-off run of eco_1 caught 25 of 30 mutants against the
 85% that the command asks for. The survivor that the ECO brought in is number
-12, in bank 6's port arbiter. We added a port-level test and ran the check
+12, in bank 6's port arbiter. A port-level test was added and the check was run
 again with ``signoff run signoff/csch_eco.toml --only mutants`` on the
 patched RTL of this commit. The survivor stays.
 
@@ -60,9 +60,9 @@ at 0, without the bank checker, and is the test's failing input. The third
 row is the survivor: the wrap never shows in this load, because the head
 never waits at a count of 3 there.
 
-We then ran every bench run with the wrap in all eight banks and compared
-the port traces (cycle of every grant and every message taken) with the ECO
-revision's. They differ only in the timing of a few grants in the
+Every bench run then ran with the wrap in all eight banks, and
+the port traces (cycle of every grant and every message taken) were compared
+with the ECO revision's. They differ only in the timing of a few grants in the
 ``hotspot``, ``incast`` and ``pacing`` runs, which the interface leaves free,
 and no run fails. The bank port check (``make eco-bank-check``) catches the
 wrap with its checker inside the bank:
@@ -84,8 +84,8 @@ Result
             proved equivalent)
             pass control: 95 % (at least 70), 19 of 20 caught
 
-The check stays open for the ECO revision in ``signoff/pending``. We found
-no port-level measure that separates the wrap from the rule in a short run.
+The check stays open for the ECO revision in ``signoff/pending``. No
+port-level measure was found that separates the wrap from the rule in a short run.
 Survivors 18, 19, 20 and 24 are the base revision's own.
 
 Chain balance on the ECO layout

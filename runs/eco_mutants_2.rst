@@ -14,7 +14,7 @@ flight after the grant) or from whether the grant is made.
 What was run
 ------------
 
-We built the ECO revision's bench (RTL of this record's commit with the ECO
+The ECO revision's bench was built (RTL of this record's commit with the ECO
 patches) and a copy with the increment forced to 1 in the arbiter module,
 which all eight banks use. For the exploration only, a probe bound inside
 ``csch_bank`` kept the rule's own count and logged every cycle in which a

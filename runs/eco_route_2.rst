@@ -13,8 +13,8 @@ RTL, in scratch folders, since the closure layout was not routed yet.
 Cause
 -----
 
-We wrote the DEF of the start database and of the database after the first
-iteration of variant C and compared every net. 1,012 nets differed. 571 of
+The DEF of the start database and of the database after the first
+iteration of variant C were written and compared net by net. 1,012 nets differed. 571 of
 them were the nets that the stage had taken up. The other 441 were every
 clock net that carries the tree's non-default rule (``CTS_NDR_*``, double
 spacing on M1 and M2), and they differed only in a lost ``TAPER`` flag::
@@ -101,7 +101,7 @@ stopped on a global route that reached 1 of 35 loads::
    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place7961/Y'
    and net 'net7960' at grid (70965, 101175): found route to 1 pins, expected 35
 
-A timing session of our own on B's extracted database (functional
+A separate timing session on B's extracted database (functional
 constraints, both corners) gave:
 
 .. code-block:: text

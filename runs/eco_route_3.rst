@@ -29,7 +29,7 @@ Run
 The ECO stage and ``make eco-signoff`` in a clean clone of ff163ba with only
 this change to ``flow/eco.tcl``, on a copy of release_5's base build folder
 (same inputs, so make rebuilt none of the base stages), at the Makefile's
-thread counts, from 21:09 to 22:17. Excerpts are in
+thread counts, from 21:09 to 22:15. Excerpts are in
 ``eco_route_3/eco_stage.txt`` and ``eco_route_3/signoff_summary_eco.txt``.
 
 - Before the repair, 8 pins were over the limit on the placement estimate

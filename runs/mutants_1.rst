@@ -21,7 +21,7 @@ table with a variable part-select. Yosys turns that into a select with a
 negative base, and Verilator 5.046 ignores the negative base and places the
 four data bits at bit 0 (it warns ``SELRANGE`` on that line of the mutant
 netlist, and a four-line test shows Icarus placing the bits correctly). The
-RTL was correct. We replaced the part-select with a decoded write of each
+RTL was correct. The part-select was replaced by a decoded write of each
 group, which is the same logic, and the baseline then passed (commit
 3eef8ef). Nothing else in the RTL writes a variable part-select.
 

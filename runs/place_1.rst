@@ -56,8 +56,8 @@ The worst path is the G3 bank read, as the plan expected:
 The macro's clock-to-output carries the 10% derate of a typical-only view,
 so this slack is an estimate. Trial placements of earlier RTL and flow
 versions read between -7.6 and +13.5 ps, one of them with a path from
-``default_cap`` out to all eight banks. We did not isolate which change moved
-the figure.
+``default_cap`` out to all eight banks. Which change moved
+the figure was not isolated.
 
 The two pictures are generated files: flow/picture.tcl draws the placement
 and flow/congestion.tcl the global-route use, both from the placed database.

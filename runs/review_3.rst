@@ -3,7 +3,7 @@ review_3: the third review's cases on the RTL before and after the fix
 
 The third table of the design review lists five cases, T1 to T5, against
 the changes made after the second review. Each got a directed part in one
-of the bench's runs, and we ran those parts on the RTL of f1b0a7d (the
+of the bench's runs, and those parts ran on the RTL of f1b0a7d (the
 freeze, 3eef8ef, plus flow changes only), on commit 41abc1d with the first
 scheduler fix, and on the second fix that followed. The bench was built
 with Verilator 5.046 from the committed testbench of 36e9f1d in each case.

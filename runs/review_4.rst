@@ -3,7 +3,7 @@ review_4: two rows locked into alternate columns (U1)
 
 The fourth review of the design review found that two rows of one class
 that G0 alternates lock into alternate columns, so that half of their
-senders are never granted. We added a two-row part to the ``incast`` run's
+senders are never granted. A two-row part was added to the ``incast`` run's
 window part (senders 0 to 127, 100,000 requests each, BDP 8,192, returns 200
 to 400 cycles after each grant, every sender granted in every 256 cycles and
 one grant per cycle for 4,000 cycles) and ran it on both revisions. The RTL

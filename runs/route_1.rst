@@ -76,8 +76,8 @@ and M3::
     eolKeepOut           0   6636      0    833      0    478
 
 The second iteration had reached 30% after 20 minutes, so at that rate the
-route would not have ended in time for a sign-off run in this session. We
-stopped it and routed run B instead, at 14 threads in a separate build
+route would not have ended in time for a sign-off run in this session. It
+was stopped, and run B was routed instead, at 14 threads in a separate build
 folder, with ``ROUTE_END_ITERATION=1``. That value is the index of the last
 iteration, so the router ran two:
 
@@ -111,7 +111,7 @@ so the whole sign-off run has not been made.
 Sign-off checks before detailed routing
 ---------------------------------------
 
-We ran the checks of the sign-off command that need no routed wires on run
+The checks of the sign-off command that need no routed wires ran on run
 B's globally routed database, with the configuration's database pointed at
 it: ``--only size,structure,crossings,placement,macros,grid,equiv,rtl,gatesim``.
 All nine passed (placement 4 of 4 items, macros 15 of 15, grid 7 of 7,

@@ -13,7 +13,7 @@ so this layout does not hold it. The outline is the locked one, 244.62 x
 Estimate against extraction
 ---------------------------
 
-We read hold at FF on signoff_2's layout twice: with the global-route
+Hold at FF on signoff_2's layout was read twice: with the global-route
 estimate (the global route repeated in a new session on its global-route
 database) and with the extracted SPEF of its final database, both in
 OpenSTA with the functional constraints read before the wires. The first

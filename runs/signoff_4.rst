@@ -98,7 +98,7 @@ On the extracted wires
 
    extracted before repair: setup -9.5 ps, hold -1.8 ps, 152 pins over the slew limit
 
-We read the extracted database in a session of our own (both corners,
+The extracted database was read in a separate session (both corners,
 functional constraints):
 
 - Setup fails on 4 endpoints, TNS -24.3 ps, all in bank 3's result stage
@@ -143,8 +143,8 @@ run, and ``runs/signoff.csv`` is not renewed.
 Estimate against extraction by fanout
 -------------------------------------
 
-To see where the estimate falls short, we read the worst slew at the loads
-of every net with at least four loads twice: on the global-route database
+To see where the estimate falls short, the worst slew at the loads
+of every net with at least four loads was read twice: on the global-route database
 with the global route repeated in a new session, and on the extracted
 route. Ratio of extracted to estimated slew, by the net's load count:
 

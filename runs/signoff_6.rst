@@ -110,7 +110,7 @@ compares with these 137 nets.
 Estimate against extraction
 ---------------------------
 
-We read the 40 worst setup endpoints and the 20 worst hold endpoints of the
+The 40 worst setup endpoints and the 20 worst hold endpoints were read on the
 extracted database before the stage's repair, and the same endpoints on the
 global-route database with the global route repeated in a new session.
 Excerpt (slack in ps; setup at SS, hold at FF, functional constraints):
@@ -177,7 +177,7 @@ Sign-off
 
 The sign-off command passed every check that it judged (26) and failed three
 on the pending list alone: the rows for setup at SS, slew and the record
-had nothing left under them. We removed the rows, and a second run of the
+had nothing left under them. The rows were removed, and a second run of the
 command on the same database gave the verdict below. ``runs/signoff.csv``
 was renewed by the first run.
 

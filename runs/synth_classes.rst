@@ -1,7 +1,7 @@
 Trial synthesis and the class count
 ===================================
 
-We synthesised the full-size RTL (4,096 senders, eleven macros) with the
+The full-size RTL was synthesised (4,096 senders, eleven macros) with the
 project's Yosys script at the slow corner twice, once for each class count,
 to set ``NUM_CLASSES`` within the accepted range of 4 to 12. The script was
 flow/synth.tcl with ``NUM_CLASSES`` passed to ``read_slang``. Both runs
@@ -32,7 +32,7 @@ started from commit 2e14e64.
 Each class costs about 1,350 cells (its group arbiter, class column, token
 bucket, counter and registers), so 12 classes would give about 66,700. The
 requirement's figure of about 45,000 placed cells is an estimate, and every
-setting lies above it. We set ``NUM_CLASSES`` to 4, the setting nearest to
+setting lies above it. ``NUM_CLASSES`` is set to 4, the setting nearest to
 it. Most of the rest is the eight bank units at about 3,600 cells each, whose
 queues, write buffers and result stages the plan fixes, and the scheduler's
 class table, row pointers and update queue.
