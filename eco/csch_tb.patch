@@ -1,6 +1,6 @@
 --- a/tb/csch_tb.sv
 +++ b/tb/csch_tb.sv
-@@ -2354,6 +2354,289 @@
+@@ -2481,6 +2481,289 @@
      check_served("DEFAULT_CAP raised");
    endtask
  
@@ -290,7 +290,7 @@
    // Return up to count credits, one unit per message, from senders that hold them
    function void return_credit(longint count);
      longint done;
-@@ -2489,13 +2772,19 @@
+@@ -2616,7 +2899,11 @@
      start_up();
      case (test_name)
        "workload":     test_workload();
@@ -303,15 +303,16 @@
        "hotspot": begin
          test_hotspot();
          next_part();
-         test_hotspot_rows(0);
+@@ -2627,6 +2914,8 @@
+         test_row_pairs();
          next_part();
-         test_hotspot_rows(1);
+         test_row_shapes_random();
 +        next_part();
 +        test_eco_rule();
        end
        "incast": begin
          test_incast();
-@@ -2503,11 +2792,15 @@
+@@ -2634,11 +2923,15 @@
          test_incast_window(1, "row 0 incast");
          next_part();
          test_incast_window(2, "rows 0 and 1 incast");
@@ -327,7 +328,7 @@
        end
        "remap":        test_remap();
        "core_reset": begin
-@@ -2524,6 +2817,10 @@
+@@ -2655,6 +2948,10 @@
        end
        "backpressure": test_backpressure();
        "overcommit":   test_overcommit();

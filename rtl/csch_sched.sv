@@ -216,18 +216,20 @@ module csch_sched
   // pick. Otherwise the pointer moves on with every drop, and with one hot
   // bank the rows that fall on its busy cycles would never be chosen. A row
   // that the reservation emptied is left behind, so that the class moves on
-  // and reaches the reserved row.
+  // and reaches the reserved row. A row that reserves its held column is read
+  // again as well, so that the reservation closes its bank only briefly.
   logic               g1_valid;
   logic [5:0]         g1_row;
   logic [CLASS_W-1:0] g1_class;
   logic               reserve_take;
   logic               bank_dropped;
+  logic               held_reserve;
 
   for (genvar c = 0; c < C; c++) begin : g_group_pointer
     always_ff @(posedge clk) begin
       if (rst) begin
         group_pointer[c] <= '0;
-      end else if (bank_dropped & (g1_class == CLASS_W'(c))) begin
+      end else if ((bank_dropped | held_reserve) & (g1_class == CLASS_W'(c))) begin
         group_pointer[c] <= g1_row;
       end else if (served[c]) begin
         group_pointer[c] <= group_index[c] + 6'd1;
@@ -359,6 +361,7 @@ module csch_sched
   // G1 BANK MASK
   // The reserved bank is closed to every choice but the reserved sender.
   logic        reserve_valid;
+  logic        reserve_once;
   logic [5:0]  reserve_row;
   logic [5:0]  reserve_column;
   logic        reserve_here;
@@ -459,13 +462,21 @@ module csch_sched
   assign drop_class = drop_class_q;
 
   // ROW POINTER
-  // A column passed over only for the bank mask keeps the pointer for one more
-  // search of the row. Moving past it lets two rows that alternate lock onto
-  // alternate columns and starve the rest, and holding it for longer keeps a
-  // row that meets a full bank on the columns just after it.
+  // A column passed over only for the bank mask holds the pointer. Moving past
+  // it lets two rows that alternate lock onto alternate columns and starve the
+  // rest. Another row can also keep the bank busy at every read of this one,
+  // so a held column that the mask passes over a second time takes the bank
+  // reservation for the next read of its row. If the column is still blocked
+  // then (a full write buffer), the pointer moves past it, because holding it
+  // longer keeps the row on the columns just after it.
   logic [G-1:0] pointer_held;
+  logic         pointer_hold;
+  logic         held_again;
 
   assign blocked_first = blocked_found & ((blocked_wrapped == chosen_wrapped) ? (blocked_column < chosen_column) : chosen_wrapped);
+  assign pointer_hold  = blocked_first & ~(reserve_here & reserve_once);
+  assign held_again    = pointer_held[g1_row] & pointer_hold & (blocked_column == row_pointer[g1_row]);
+  assign held_reserve  = chosen & held_again & ~reserve_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -474,14 +485,15 @@ module csch_sched
         row_pointer[g] <= '0;
       end
     end else if (chosen) begin
-      pointer_held[g1_row] <= blocked_first & ~pointer_held[g1_row];
-      row_pointer[g1_row]  <= (blocked_first & ~pointer_held[g1_row]) ? blocked_column : chosen_column + 6'd1;
+      pointer_held[g1_row] <= pointer_hold;
+      row_pointer[g1_row]  <= pointer_hold ? blocked_column : chosen_column + 6'd1;
     end
   end
 
   // G1 BANK RESERVATION
-  // A reservation is taken only when the bank mask empties the choice, and
-  // ends when the reserved sender is chosen or its row shows it not eligible.
+  // A reservation is taken when the bank mask empties the choice, and ends
+  // when the reserved sender is chosen or its row shows it not eligible. One
+  // taken for a held column ends at the next read of its row in any case.
   // A pick that the reserved bank alone empties keeps its class unit, so the
   // class counters still reload while the reservation waits for its row.
   // The reservation is also dropped once the class of the reserved row has
@@ -497,12 +509,13 @@ module csch_sched
 
   assign reserve_drop  = g1_valid & ~reserve_here & ~chosen_found & (|(eligible & reserve_only));
   assign bank_dropped  = g1_valid & ~chosen_found & blocked_found & ~reserve_drop;
-  assign reserve_take  = g1_valid & ~chosen_found & blocked_found & ~reserve_valid;
+  assign reserve_take  = (g1_valid & ~chosen_found & blocked_found & ~reserve_valid) | held_reserve;
   assign reserve_ready = |(group_onehot[reserve_row] & class_ready);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       reserve_valid  <= 1'b0;
+      reserve_once   <= 1'b0;
       reserve_row    <= '0;
       reserve_column <= '0;
       reserve_wait   <= '0;
@@ -510,12 +523,13 @@ module csch_sched
       reserve_wait <= '0;
       if (reserve_take) begin
         reserve_valid  <= 1'b1;
+        reserve_once   <= held_reserve;
         reserve_row    <= g1_row;
         reserve_column <= blocked_column;
       end
     end else if (g1_valid & reserve_here) begin
       reserve_wait <= '0;
-      if ((chosen_found & (chosen_column == reserve_column)) | ~row_bits[reserve_column]) begin
+      if ((chosen_found & (chosen_column == reserve_column)) | ~row_bits[reserve_column] | reserve_once) begin
         reserve_valid <= 1'b0;
       end
     end else if (reserve_ready) begin

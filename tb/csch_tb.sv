@@ -2118,6 +2118,133 @@ module csch_tb;
     check_sender(count - 1);
   endtask
 
+  // ROW SHAPES
+  // One class, no cap or overcommit limit reached and no credit returns. Every
+  // sender is watched against the sweep's bound of 8 x eligible senders + 1,024,
+  // counted here in cycles, which is stricter than counting class grants.
+  task automatic run_row_shape(int senders[$], int window, string label, output longint worst);
+    longint start;
+    longint limit;
+    limit = 8 * senders.size() + 1024;
+    csr_write(ADDR_CTRL, 0);
+    start = messages_taken[MSG_REQUEST];
+    foreach (senders[i])
+      send(MSG_REQUEST, senders[i], 100000);
+    wait_requests(start, senders.size());
+    csr_write(ADDR_CTRL, 1);
+    watch_gaps(senders, limit);
+    wait_core(window);
+    worst = unwatch_gaps();
+
+    csr_write(ADDR_CTRL, 0);
+    foreach (senders[i])
+      send(MSG_RESET, senders[i], 0);
+    wait_sent();
+    csr_write(ADDR_CTRL, 1);
+    wait_quiet(100);
+    check_totals(label);
+    check_served(label);
+  endtask
+
+  task automatic start_row_shapes();
+    cycle_limit = cycle + 400000;
+    sweep_enable = 1;
+    set_default_cap(16'hFFFF);
+    csr_write(ADDR_BDP, 32'h400000);
+  endtask
+
+  // Two rows with two columns of bank 0, and two more rows' banks kept busy by a third row
+  task automatic test_row_pairs();
+    int     columns[4] = '{0, 8, 9, 10};
+    int     senders[$];
+    longint worst;
+    start_row_shapes();
+
+    foreach (columns[i]) begin
+      senders.push_back(columns[i]);
+      senders.push_back(64 + columns[i]);
+    end
+    run_row_shape(senders, 2500, "rows 0 and 1 at columns 0, 8, 9 and 10", worst);
+    note($sformatf("rows 0 and 1 at columns 0, 8, 9 and 10: longest gap %0d cycles, bound %0d",
+                   worst, 8 * senders.size() + 1024));
+
+    senders.delete();
+    for (int s = 0; s < 128; s++)
+      senders.push_back(s);
+    for (int k = 0; k < 4; k++)
+      senders.push_back(128 + 8 * k);
+    run_row_shape(senders, 3500, "rows 0 and 1 full, row 2 in bank 0", worst);
+    note($sformatf("rows 0 and 1 full, row 2 in bank 0: longest gap %0d cycles, bound %0d",
+                   worst, 8 * senders.size() + 1024));
+  endtask
+
+  // Random sparse rows of one class over few banks, one short trial each
+  task automatic test_row_shapes_random();
+    int     trials;
+    int     seed;
+    longint worst;
+    longint worst_all;
+    int     worst_trial;
+    start_row_shapes();
+    trials = 16;
+    seed = 1;
+    void'($value$plusargs("shape_trials=%d", trials));
+    void'($value$plusargs("shape_seed=%d", seed));
+    void'($urandom(seed));
+    worst_all = 0;
+    worst_trial = -1;
+
+    for (int trial = 0; trial < trials; trial++) begin
+      int    senders[$];
+      int    rows[$];
+      int    banks[$];
+      int    row_count;
+      int    bank_count;
+      string shape;
+      row_count = $urandom_range(8, 2);
+      bank_count = $urandom_range(3, 1);
+      while (rows.size() < row_count) begin
+        int row;
+        row = $urandom_range(63);
+        if (!(row inside {rows}))
+          rows.push_back(row);
+      end
+      while (banks.size() < bank_count) begin
+        int bank;
+        bank = $urandom_range(7);
+        if (!(bank inside {banks}))
+          banks.push_back(bank);
+      end
+
+      shape = "";
+      foreach (rows[r]) begin
+        int columns;
+        int placed;
+        columns = $urandom_range(5, 1);
+        placed = 0;
+        shape = {shape, $sformatf(" row %0d:", rows[r])};
+        while (placed < columns) begin
+          int column;
+          column = banks[$urandom_range(bank_count - 1)] + 8 * $urandom_range(7);
+          if (!((64 * rows[r] + column) inside {senders})) begin
+            senders.push_back(64 * rows[r] + column);
+            shape = {shape, $sformatf(" %0d", column)};
+            placed++;
+          end
+        end
+      end
+
+      run_row_shape(senders, 8 * senders.size() + 1500, $sformatf("row shape %0d", trial), worst);
+      note($sformatf("row shape %0d,%s: longest gap %0d cycles, bound %0d", trial, shape, worst,
+                     8 * senders.size() + 1024));
+      if (worst > worst_all) begin
+        worst_all = worst;
+        worst_trial = trial;
+      end
+    end
+    note($sformatf("%0d row shapes: longest gap %0d cycles, in shape %0d", trials, worst_all, worst_trial));
+  endtask
+
   // A class with one token and no refill against a full class, in bank 0
   task automatic test_reserve_tokens();
     int order[3][2] = '{'{0, 67}, '{67, 0}, '{0, 67}};
@@ -2496,6 +2623,10 @@ module csch_tb;
         test_hotspot_rows(0);
         next_part();
         test_hotspot_rows(1);
+        next_part();
+        test_row_pairs();
+        next_part();
+        test_row_shapes_random();
       end
       "incast": begin
         test_incast();
