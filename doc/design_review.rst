@@ -16,7 +16,9 @@ requirements, the plan, the interface note and this table, and gave T1 to
 T5. Each T case got a directed part in the run named, which was run on the
 RTL before and after the fix. A fourth review read the scheduler after the
 T1 to T3 fixes and the ECO revision's bank port rule and gave U1, which got
-a directed part in the same way.
+a directed part in the same way. A fifth review traced the in-row pick after
+the U1 fix by hand and gave V1 and V2, and the fix for them was read by one
+more reviewer before the release run (record review_5).
 
 .. list-table::
    :header-rows: 1
@@ -248,3 +250,60 @@ Fourth review
        on both revisions. Failed before the fix (sender 0 and every second
        sender after it not granted for 256 cycles), longest gap 128 cycles
        after it.
+
+Fifth review
+------------
+
+Both cases also fail with the rule of release 1.0. Setup of both: every group
+in class 0 at default weight and rates, ``DEFAULT_CAP`` 0xFFFF and ``BDP``
+0x400000, 100,000 requests per sender taken with ``CTRL`` at 0, then ``CTRL``
+at 1, no credit returns, ``grant_ready`` high. The bound is the bench's sweep
+bound of 8 x eligible senders + 1,024, held in cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - V1
+     - Row 0 has senders 0, 8, 9 and 10 eligible and row 1 has 64, 72, 73
+       and 74. The picks settle into a 6-cycle pattern. Whenever bank 0 is
+       free at a read of a row, its pointer has just moved past column 8,
+       and whenever the pointer is held on 8, bank 0 is busy with the other
+       row's pick. Senders 8 and 72 are never granted.
+     - serious
+     - A masked column holds the row pointer until it is chosen. When the
+       mask passes over the held column a second time, the row takes the
+       bank reservation for its next read and its class reads the row again
+       at its next pick, so the bank is closed for about two cycles. If the
+       column is still blocked at that read (a full write buffer), the
+       pointer moves past it. A first version kept the reservation until
+       the row came round again, which closed bank 0 for up to 62 cycles
+       and failed the T3 part of ``pacing`` (13 grants per 1,000 cycles).
+       Holding the column for as long as a full buffer blocks it failed the
+       ECO revision's starved-bank part of ``incast``.
+     - ``hotspot``: rows 0 and 1 at columns 0, 8, 9 and 10 for 2,500 cycles,
+       bound 1,088 cycles, on both revisions. Failed before the fix
+       (senders 8 and 72 not granted for 1,088 cycles), longest gap 12
+       cycles after it on both revisions.
+   * - V2
+     - Rows 0 and 1 have all 128 senders eligible and row 2 has 128, 136,
+       144 and 152, all in bank 0. Row 2 picks bank 0 at every third cycle,
+       so bank 0 is busy at every read of rows 0 and 1, which always have
+       another choice and never reserve. Their 16 bank-0 senders are not
+       granted after the first cycle.
+     - serious
+     - As V1. The second pass over a held bank-0 column of row 0 or 1
+       reserves bank 0, and row 2's next read is dropped by the reservation
+       alone and keeps its class unit.
+     - ``hotspot``: this case for 3,500 cycles, bound 2,080 cycles, and 16
+       random sparse row shapes (two to eight rows of class 0, one to five
+       columns each, over one to three banks). Failed before the fix (all
+       16 bank-0 senders of rows 0 and 1 not granted for 2,080 cycles, and
+       random shapes 2, 5 and 7). After it the longest gaps are 240 cycles
+       (base) and 352 cycles (ECO) for V2 and 160 and 144 cycles over the
+       random shapes.

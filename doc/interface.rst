@@ -202,9 +202,10 @@ of grants is not part of the interface.
 
 - A grant is made only for an eligible sender, and the payload reflects every
   message for that sender that took effect before it.
-- Every eligible sender of a class that keeps being served is granted within a
-  bounded time. The bound holds while the sender stays eligible and its class
-  holds tokens.
+- Every eligible sender of a class that keeps being served is granted before
+  its class has made 8 x N + 1,024 further grants, where N is the number of
+  eligible senders of the class. The bound holds while the sender stays
+  eligible and its class holds tokens.
 - A sender with request remaining, while no other sender is eligible and
   ``grant_ready`` stays high, receives its next grant at the port at most 7
   cycles after the previous one. The block grants such a sender every 6

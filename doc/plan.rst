@@ -232,16 +232,28 @@ finds its bank free.
 
 Each row has its own round-robin pointer, which moves past the chosen column
 after a pick. When the search passed over an eligible column only because
-its bank was masked, the pointer stays on the first such column instead, so
-the next search of the row starts there. A one-bit flag per row lets it stay
-only once in a row of picks. Two rows of one class that alternate would
-otherwise lock into alternate columns: each row's pointer lands on the
+its bank was masked, the pointer stays on the first such column instead, and
+a one-bit flag per row marks it as held. Two rows of one class that alternate
+would otherwise lock into alternate columns: each row's pointer lands on the
 column whose bank the other row took one cycle earlier, and half of the
-senders of both rows are never chosen. Holding the pointer for longer keeps
-a row that meets a full bank on the columns just past it.
+senders of both rows are never chosen.
 
-A class whose row the busy banks empty sets its group pointer back to that
-row, so its next pick reads the same row again. The group arbiters move on
+A held column can still be masked at every read of its row, either because
+two rows fall into a pattern in which the bank is free only when the pointer
+has just moved on (V1 of the design review), or because a third row keeps
+the bank busy at every read of the others (V2). When the mask passes over
+the held column a second time, the row therefore takes the reservation for
+that column although it still has a choice, and its class sets its group
+pointer back to the row, so the row is read again at the class's next pick.
+The bank is then closed for about two cycles. Such a reservation ends at
+that read in any case, and if the column was still blocked (a full write
+buffer), the pointer moves past it. A reservation that lasted until the row
+came round again closed a bank for up to 62 cycles with every row of a class
+active, and holding a column for as long as a full buffer blocks it keeps a
+row on the columns just past it.
+
+A class whose row the busy banks empty also sets its group pointer back to
+that row, so its next pick reads the same row again. The group arbiters move on
 with every pick, and a bank takes a choice only every third cycle, so with
 one hot bank the pointers would otherwise fall into step with the bank and
 the rows picked in its busy cycles would never be chosen (two classes of two
@@ -554,6 +566,7 @@ and leaves this RTL as it is.
 
 The scheduler's reservation and group-pointer rules have changed since, in
 commits 41abc1d and 165c423, for the starving cases T1 to T3 of the design
-review's third table. The first added about 650 cells after synthesis
+review's third table, and the row-pointer rule in 28b26da and 6e954c1 for U1,
+V1 and V2. The first added about 650 cells after synthesis
 (56,254 against 55,607) and raised the starting utilisation from 52.2% to
 52.4%. The outline is now a locked limit and stays as it is.
