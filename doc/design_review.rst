@@ -304,6 +304,7 @@ bound of 8 x eligible senders + 1,024, held in cycles.
        random sparse row shapes (two to eight rows of class 0, one to five
        columns each, over one to three banks). Failed before the fix (all
        16 bank-0 senders of rows 0 and 1 not granted for 2,080 cycles, and
-       random shapes 2, 5 and 7). After it the longest gaps are 240 cycles
-       (base) and 352 cycles (ECO) for V2 and 160 and 144 cycles over the
-       random shapes.
+       random shapes 2, 5, 7 and 8 on both revisions, where the run stopped
+       at its error limit). After it the longest gaps are 240 cycles (base)
+       and 352 cycles (ECO) for V2 and 160 and 144 cycles over the random
+       shapes.

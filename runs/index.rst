@@ -523,3 +523,21 @@ not produce the figure.
      - 0
      - 0
      - 8,306
+   * - :doc:`review_5` (bench parts V1, V2 and random row shapes)
+     - 0663841 before, 6e954c1 after
+     - RTL, both revisions
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - :doc:`review_5` (placement of the fix)
+     - 6e954c1
+     - placement
+     - -24.3
+     - -2,147.5
+     - +33.0
+     - \-
+     - \-
+     - 7,770
