@@ -11,14 +11,15 @@ outline, pins, clock tree and macros:
   queue holds three of its four entries (interface note, section Scheduling
   rules). It is made by a layout script on the base revision's routed
   database, which replaces the eight bank port arbiters and adds 16 scan
-  flops. The figures below are the base revision's (signoff_6) unless a
-  column names the ECO revision (eco_1).
+  flops.
 
 The two revisions are meant to be interchangeable at the top: the ECO keeps
 the ports, pins, outline, clock tree and macros, and its sign-off
 configuration holds it to that. This note gives what the chip top needs to
 place, connect, time and check the block. The ports and the register map are
-in the interface note, and the floorplan and clocking in the plan.
+in the interface note, and the floorplan and clocking in the plan. Figures
+are the base revision's unless a column names the ECO revision, and each
+names the run that made it.
 
 Hand-off views
 --------------
@@ -129,14 +130,18 @@ workload's power and the specification's macro powers (4 mW for each bank,
    :header-rows: 1
 
    * - Rail
-     - Base revision (signoff_6)
-     - ECO revision
+     - Base revision (release_5)
+     - At the bank port arbiters (signoff_6)
    * - ``VDD``
-     - 2.79% (0.84% at the bank port arbiters)
-     - 2.79% (0.84% at the bank port arbiters)
+     - 2.81%
+     - 0.84%
    * - ``VSS``
-     - 2.37% (0.58% at the bank port arbiters)
-     - 2.37% (0.58% at the bank port arbiters)
+     - 2.38%
+     - 0.58%
+
+The ECO revision passed the same check in release_5. Its figures were last
+read in eco_1, where they equalled the base revision's of signoff_6 (2.79%
+on ``VDD`` and 2.37% on ``VSS``, with the same drop at the arbiters).
 
 The top's own grid and bump drop add to these figures, and the two together
 must stay within the specification's 3% per rail. The top therefore has
@@ -330,6 +335,10 @@ differ from the base revision's (signoff_6's chain file):
 
 The ECO revision adds 16 flops, two beside each bank, to the ``clk_core``
 chains that pass nearest (eco_1), and its chain file gives their places.
+
+These lengths are signoff_6's and eco_1's. The target check counts 8,402
+``clk_core`` registers in release_5 against 8,338 in signoff_6, and no run
+record gives release 1.1's chain lengths.
 
 ``scan_en`` selects shift and opens every clock gate, and ``scan_mode`` takes
 the resets to the registers past their synchronisers. Shift runs at 100 MHz

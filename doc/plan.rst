@@ -479,11 +479,11 @@ the ungated registers, with the gates driving their registers directly.
   registers spread over more than 40 um (half the perimeter of their box),
   is split into clones of at most 24 within 40 um, grouped by halving the
   registers along the longer side of their spread and placed at each
-  group's centre (about 530 gates in all). A gate that kept up to 15
-  registers over a 70 by 57 um box gave its clock pins 108 ps of slew at TT
-  against 60 ps (release_3). The builder's root and leaf buffers below each gate are
-  then removed and the registers hang on the gate, sized ICGx2 to ICGx5 by
-  its load. A gated register is then one gate below the top tree's leaves.
+  group's centre (86 gates split into 362 clones in release_5). A gate that
+  kept up to 15 registers over a 70 by 57 um box gave its clock pins 108 ps
+  of slew at TT against 60 ps (release_3). The builder's root and leaf
+  buffers below each gate are then removed and the registers hang on the
+  gate, sized ICGx2 to ICGx5 by its load. A gated register is then one gate below the top tree's leaves.
   The builder gets no insertion delay for the gates, since its estimate of
   their subtrees padded the ungated branch with about 160 ps of delay
   buffers.
@@ -541,18 +541,63 @@ Budgets
   the period) over the registers at both corners, the same window that
   sign-off holds the port registers to. The target check measures both.
 
-  The routed tree misses both at SS after three attempts (signoff_6:
-  insertion up to 497.2 ps with a mean of 451.0 ps, skew 89.9 ps over all
-  registers) and meets them at FF (47.9 ps) and at the port registers, where
-  the requirements fix the skew (51.6 ps by the target check, 28.4 ps by the
-  sign-off command's measure from the mean arrival). About 100 ps of the
-  insertion is the clock net from the south-edge port into the tree. The rest
-  is the depth of the gated branches, since every register is behind a clock
-  gate and the ungated registers get delay buffers to meet the gated ones. In
-  signoff_2 the skew over all registers was set by sixty registers below five
-  gates of banks 6 and 7 and the overcommit unit, which share one leaf buffer
-  at about 593 ps, and no driver within 60 um gave that buffer an earlier
-  clock. The tree scripts have not changed since.
+  Four attempts at the tree have missed both budgets at SS. The table gives
+  the best figures of each, from the target check at SS over all
+  ``clk_core`` registers. Extracted wires give more skew than placement
+  parasitics (release_3), so the figures are extracted wherever the attempt
+  was routed to the end. The first tree never was, and its figures are on
+  placement parasitics.
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 40 20 20 20
+
+     * - Attempt
+       - Mean insertion (ps)
+       - Largest insertion (ps)
+       - Skew (ps)
+     * - The builder's tree, with the macros on register leaves (cts_1)
+       - 482 median (cts_1)
+       - 652 (cts_1)
+       - 254.5 (cts_1)
+     * - A clock buffer of its own for each macro (cts_1)
+       - 462.7 (signoff_1)
+       - 568.5 (signoff_1)
+       - 180.0 (signoff_1)
+     * - Gates balanced towards the median arrival (cts_2), the tree of
+         release 1.0
+       - 451.0 (signoff_6)
+       - 497.2 (signoff_6)
+       - 89.9 (signoff_6)
+     * - Gates drive their registers directly (cts_3)
+       - 381.3 (release_3)
+       - 422.0 (release_5)
+       - 62.3 (release_4)
+
+  The fourth tree ships. In release_3 its gates were cloned by size alone,
+  and from release_4 on also by the spread of their registers. The latest
+  measurement of it is release 1.1's (release_5), with a mean insertion of
+  382.0 ps, a largest insertion of 422.0 ps and 78.7 ps of skew at SS. The
+  mean is within the 400 ps, but the latest registers are not. The tree
+  meets the skew budget at FF (51.5 ps) and at the 134 port registers, where
+  the requirements fix the skew. There it is 35.4 ps by the target check and
+  24.4 ps by the sign-off command, which measures from the mean arrival
+  (release_5).
+
+  The insertion is the depth of the tree. The top tree has five buffer
+  levels from the root to the leaves, and every register sits one clock gate
+  or about three delay buffers below a leaf (cts_3). The ungated registers
+  get the delay buffers because the gated ones clock one gate delay later.
+  The buffer beside the clock pin takes the port net's load. On the
+  placement of cts_3 the clock therefore leaves the root buffer at 120.3 ps,
+  against 186.4 ps for release 1.0's tree built on the same placement
+  (placement parasitics).
+
+  The latest registers of the fourth tree in cts_3 are ungated registers
+  behind balancing buffers and the registers of three gates (the result
+  gate of bank 2 and clones of bank 3's G4 gate and of a scheduler queue
+  entry gate). The sixty registers on one late leaf that set the skew of
+  the third tree (signoff_2) now hang on their gates and are not among them.
 
 RTL freeze
 ----------
@@ -569,4 +614,6 @@ commits 41abc1d and 165c423, for the starving cases T1 to T3 of the design
 review's third table, and the row-pointer rule in 28b26da and 6e954c1 for U1,
 V1 and V2. The first added about 650 cells after synthesis
 (56,254 against 55,607) and raised the starting utilisation from 52.2% to
-52.4%. The outline is now a locked limit and stays as it is.
+52.4%. The RTL of release 1.1 gave 55,220 cells after synthesis and a
+starting utilisation of 52.1% (release_5). The outline is now a locked limit
+and stays as it is.

@@ -234,13 +234,13 @@ them; since b53e8f0 it repairs with the test inputs free.
 
 `make test` runs the sign-off command's function checks on both revisions,
 the ECO's bank port check and its negative, and the flow through placement.
-A clean clone of commit 801638f passed it in 18 min 34 s, while the release
-run's detailed router shared the machine (9d1c52d: 7 min 34 s alone). The
-scan shift simulation (about 5 minutes) runs in `make signoff`, not in CI.
-`make signoff` takes about three hours for both revisions on this machine
-(release_5: 2 h 50 min, of which 1 h 41 min for the base revision and
-its sign-off; release_1 took 3.5 hours, most of it in the detailed router).
-A clean clone of ff163ba passed `make test` in 8 min 48 s.
+A clean clone of ff163ba passed it in 8 min 48 s beside the first minutes of
+release_5 (9d1c52d took 7 min 34 s alone, and 801638f 18 min 34 s beside
+release_2's detailed router). The scan shift simulation (about 5 minutes)
+runs in `make signoff`, not in CI. `make signoff` takes about three hours
+for both revisions on this machine (release_5: 2 h 50 min, of which 1 h 41
+min for the base revision and its sign-off; release_1 took 3.5 hours, most
+of it in the detailed router).
 
 The run names in the table are records under `runs/`, and `runs/index.rst`
 lists them with their commits.
