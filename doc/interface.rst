@@ -198,7 +198,8 @@ Scheduling rules
 ----------------
 
 These are the rules that a testbench can hold the block to. Cycle-exact order
-of grants is not part of the interface.
+of grants is not part of the interface, except for the order within a group
+after a core reset.
 
 - A grant is made only for an eligible sender, and the payload reflects every
   message for that sender that took effect before it.
@@ -210,6 +211,13 @@ of grants is not part of the interface.
   ``grant_ready`` stays high, receives its next grant at the port at most 7
   cycles after the previous one. The block grants such a sender every 6
   cycles.
+- Within a group, picks take the eligible senders round robin in ID order,
+  skipping those whose bank is busy. A core reset points every group at its
+  first sender (64g), so the first pick of a group after the reset takes its
+  lowest eligible sender whose bank is free. Two senders of one group in one
+  bank that are the group's only eligible senders are therefore granted in
+  ID order after a core reset. Other in-group order depends on bank timing
+  and is free.
 - With all 4,096 senders eligible, caps above their steady credit in flight and
   no pacing, the block makes one grant per cycle.
 - Grants stop while ``grant_ready`` is low and resume at the full rate. No
@@ -459,11 +467,12 @@ two-stage synchroniser in their own clock domain.
 
 Core reset alone (``rst_core_n`` low)
   Every core-domain register returns to its reset value: configuration,
-  statistics, F, T and the class pointers. Requests in the FIFO and grants in
-  the output queue are discarded. ``grant_valid`` falls within three core
-  cycles of the reset's assertion and ``req_ready`` likewise. After the reset
-  ends, the block clears every sender state and bitmap row, which takes 260
-  core cycles. ``req_ready`` stays low and no register access is performed
+  statistics, F, T, the class pointers and the in-group pointers. Requests
+  in the FIFO and grants in the output queue are discarded. ``grant_valid``
+  falls within three core cycles of the reset's assertion and ``req_ready``
+  likewise. After the reset ends, the block clears every sender state and
+  bitmap row, which takes 260 core cycles. ``req_ready`` stays low and no
+  register access is performed
   until it finishes (``STATUS[0]``).
 
   A register access that the core had acknowledged before the reset completes

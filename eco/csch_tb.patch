@@ -1,6 +1,6 @@
 --- a/tb/csch_tb.sv
 +++ b/tb/csch_tb.sv
-@@ -2481,6 +2481,289 @@
+@@ -2559,6 +2559,289 @@
      check_served("DEFAULT_CAP raised");
    endtask
  
@@ -290,7 +290,7 @@
    // Return up to count credits, one unit per message, from senders that hold them
    function void return_credit(longint count);
      longint done;
-@@ -2616,7 +2899,11 @@
+@@ -2694,7 +2977,11 @@
      start_up();
      case (test_name)
        "workload":     test_workload();
@@ -303,7 +303,7 @@
        "hotspot": begin
          test_hotspot();
          next_part();
-@@ -2627,6 +2914,8 @@
+@@ -2705,6 +2992,8 @@
          test_row_pairs();
          next_part();
          test_row_shapes_random();
@@ -312,7 +312,7 @@
        end
        "incast": begin
          test_incast();
-@@ -2634,11 +2923,15 @@
+@@ -2712,11 +3001,15 @@
          test_incast_window(1, "row 0 incast");
          next_part();
          test_incast_window(2, "rows 0 and 1 incast");
@@ -328,7 +328,7 @@
        end
        "remap":        test_remap();
        "core_reset": begin
-@@ -2655,6 +2948,10 @@
+@@ -2733,6 +3026,10 @@
        end
        "backpressure": test_backpressure();
        "overcommit":   test_overcommit();

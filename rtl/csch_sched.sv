@@ -216,21 +216,32 @@ module csch_sched
   // pick. Otherwise the pointer moves on with every drop, and with one hot
   // bank the rows that fall on its busy cycles would never be chosen. A row
   // that the reservation emptied is left behind, so that the class moves on
-  // and reaches the reserved row. A row that reserves its held column is read
-  // again as well, so that the reservation closes its bank only briefly.
+  // and reaches the reserved row. A row that takes a one-read reservation, or
+  // reads it while the bank is still busy, is read again as well, and so is a
+  // row whose claim becomes the reservation, so that the bank is closed only
+  // briefly.
   logic               g1_valid;
   logic [5:0]         g1_row;
   logic [CLASS_W-1:0] g1_class;
   logic               reserve_take;
   logic               bank_dropped;
   logic               held_reserve;
+  logic               once_again;
+  logic               claim_valid;
+  logic               claim_take;
+  logic               claim_start;
+  logic [5:0]         claim_row;
+  logic [5:0]         claim_column;
+  logic [CLASS_W-1:0] claim_class;
 
   for (genvar c = 0; c < C; c++) begin : g_group_pointer
     always_ff @(posedge clk) begin
       if (rst) begin
         group_pointer[c] <= '0;
-      end else if ((bank_dropped | held_reserve) & (g1_class == CLASS_W'(c))) begin
+      end else if ((bank_dropped | held_reserve | once_again) & (g1_class == CLASS_W'(c))) begin
         group_pointer[c] <= g1_row;
+      end else if (claim_start & (claim_class == CLASS_W'(c))) begin
+        group_pointer[c] <= claim_row;
       end else if (served[c]) begin
         group_pointer[c] <= group_index[c] + 6'd1;
       end
@@ -366,6 +377,7 @@ module csch_sched
   logic [5:0]  reserve_column;
   logic        reserve_here;
   logic        reserve_drop;
+  logic [B-1:0] bank_picked;
   logic [B-1:0] bank_busy;
   logic [B-1:0] bank_reserved;
   logic [63:0] column_blocked;
@@ -373,7 +385,8 @@ module csch_sched
   assign reserve_here = reserve_valid & (reserve_row == g1_row);
 
   for (genvar b = 0; b < B; b++) begin : g_bank_mask
-    assign bank_busy[b]     = (recent_valid[0] & (recent_column[0][2:0] == 3'(b))) | (recent_valid[1] & (recent_column[1][2:0] == 3'(b))) | bank_full[b];
+    assign bank_picked[b]   = (recent_valid[0] & (recent_column[0][2:0] == 3'(b))) | (recent_valid[1] & (recent_column[1][2:0] == 3'(b)));
+    assign bank_busy[b]     = bank_picked[b] | bank_full[b];
     assign bank_reserved[b] = reserve_valid & (reserve_column[2:0] == 3'(b));
   end
 
@@ -465,18 +478,29 @@ module csch_sched
   // A column passed over only for the bank mask holds the pointer. Moving past
   // it lets two rows that alternate lock onto alternate columns and starve the
   // rest. Another row can also keep the bank busy at every read of this one,
-  // so a held column that the mask passes over a second time takes the bank
-  // reservation for the next read of its row. If the column is still blocked
-  // then (a full write buffer), the pointer moves past it, because holding it
-  // longer keeps the row on the columns just after it.
+  // so a held column that the mask passes over a second time takes a one-read
+  // reservation, and its row is read again at the class's next pick. The read
+  // that spends it is the first one of the row after the bank's last pick. If
+  // the column is still blocked then (a full write buffer), the pointer moves
+  // past it, because holding it longer keeps the row on the columns just after
+  // it. A held column that meets another row's reservation leaves a claim,
+  // which becomes the next reservation, because a row whose senders are all in
+  // that bank would otherwise take it again each time it ends.
   logic [G-1:0] pointer_held;
   logic         pointer_hold;
   logic         held_again;
+  logic         held_elsewhere;
+  logic         once_spent;
 
-  assign blocked_first = blocked_found & ((blocked_wrapped == chosen_wrapped) ? (blocked_column < chosen_column) : chosen_wrapped);
-  assign pointer_hold  = blocked_first & ~(reserve_here & reserve_once);
-  assign held_again    = pointer_held[g1_row] & pointer_hold & (blocked_column == row_pointer[g1_row]);
-  assign held_reserve  = chosen & held_again & ~reserve_valid;
+  assign blocked_first  = blocked_found & ((blocked_wrapped == chosen_wrapped) ? (blocked_column < chosen_column) : chosen_wrapped);
+  assign held_again     = pointer_held[g1_row] & blocked_first & (blocked_column == row_pointer[g1_row]);
+  assign held_elsewhere = held_again & reserve_valid & ~reserve_here;
+  assign once_spent     = reserve_here & reserve_once & ~bank_picked[reserve_column[2:0]];
+  assign once_again     = g1_valid & reserve_here & reserve_once & bank_picked[reserve_column[2:0]];
+  assign pointer_hold   = blocked_first & ~(once_spent & (blocked_column == reserve_column));
+  assign held_reserve   = chosen & held_again & ~reserve_valid & ~claim_valid;
+  assign claim_take     = chosen & held_elsewhere & ~claim_valid;
+  assign claim_start    = ~reserve_valid & claim_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -492,8 +516,8 @@ module csch_sched
 
   // G1 BANK RESERVATION
   // A reservation is taken when the bank mask empties the choice, and ends
-  // when the reserved sender is chosen or its row shows it not eligible. One
-  // taken for a held column ends at the next read of its row in any case.
+  // when the reserved sender is chosen or its row shows it not eligible. A
+  // one-read reservation ends at the read that spends it in any case.
   // A pick that the reserved bank alone empties keeps its class unit, so the
   // class counters still reload while the reservation waits for its row.
   // The reservation is also dropped once the class of the reserved row has
@@ -521,7 +545,12 @@ module csch_sched
       reserve_wait   <= '0;
     end else if (!reserve_valid) begin
       reserve_wait <= '0;
-      if (reserve_take) begin
+      if (claim_valid) begin
+        reserve_valid  <= 1'b1;
+        reserve_once   <= 1'b1;
+        reserve_row    <= claim_row;
+        reserve_column <= claim_column;
+      end else if (reserve_take) begin
         reserve_valid  <= 1'b1;
         reserve_once   <= held_reserve;
         reserve_row    <= g1_row;
@@ -529,7 +558,7 @@ module csch_sched
       end
     end else if (g1_valid & reserve_here) begin
       reserve_wait <= '0;
-      if ((chosen_found & (chosen_column == reserve_column)) | ~row_bits[reserve_column] | reserve_once) begin
+      if ((chosen_found & (chosen_column == reserve_column)) | ~row_bits[reserve_column] | once_spent) begin
         reserve_valid <= 1'b0;
       end
     end else if (reserve_ready) begin
@@ -538,6 +567,26 @@ module csch_sched
       reserve_valid <= 1'b0;
     end else begin
       reserve_wait <= reserve_wait + 3'd1;
+    end
+  end
+
+  // G1 RESERVATION CLAIM
+  // A claim is dropped when its row picks without the reservation in its way.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      claim_valid  <= 1'b0;
+      claim_row    <= '0;
+      claim_column <= '0;
+      claim_class  <= '0;
+    end else if (claim_start) begin
+      claim_valid <= 1'b0;
+    end else if (claim_take) begin
+      claim_valid  <= 1'b1;
+      claim_row    <= g1_row;
+      claim_column <= blocked_column;
+      claim_class  <= g1_class;
+    end else if (chosen & (g1_row == claim_row) & ~held_elsewhere) begin
+      claim_valid <= 1'b0;
     end
   end
 

@@ -1330,6 +1330,9 @@ module csch_tb;
     longint      earlier;
     longint      after;
     realtime     started;
+    longint      order_start[64];
+    longint      order_low[64];
+    longint      order_high[64];
     cycle_limit = cycle + 40000;
     sweep_enable = 1;
 
@@ -1412,6 +1415,43 @@ module csch_tb;
     check_totals("second core reset");
     check_sender(2000);
     check_sender(2050);
+
+    // in-row order from column 0 after a core reset
+    // A grant to column 40 of every row first moves the row pointers to 41.
+    // Columns 2 and 50 share bank 2, so the bank mask cannot reorder them,
+    // and a pointer that the reset missed would pick column 50 first.
+    csr_write(ADDR_CTRL, 1);
+    for (int row = 0; row < 64; row++) begin
+      order_start[row] = sender_grants[row * 64 + 40];
+      send(MSG_REQUEST, row * 64 + 40, 1);
+    end
+    for (int row = 0; row < 64; row++)
+      wait_grants(row * 64 + 40, order_start[row] + 1);
+    wait_quiet(50);
+    core_reset_pulse(8);
+    send_queue.delete();
+    while (req_ready !== 1'b1)
+      @(core_tick);
+    csr_write(ADDR_CTRL, 0);
+    for (int row = 0; row < 64; row++) begin
+      order_low[row] = sender_grants[row * 64 + 2];
+      order_high[row] = sender_grants[row * 64 + 50];
+      send(MSG_REQUEST, row * 64 + 50, 1);
+      send(MSG_REQUEST, row * 64 + 2, 1);
+    end
+    wait_sent();
+    wait_core(300);
+    csr_write(ADDR_CTRL, 1);
+    for (int row = 0; row < 64; row++) begin
+      wait_grants(row * 64 + 2, order_low[row] + 1);
+      wait_grants(row * 64 + 50, order_high[row] + 1);
+    end
+    for (int row = 0; row < 64; row++)
+      if (last_grant[row * 64 + 50] < last_grant[row * 64 + 2])
+        fail($sformatf("row %0d after a core reset granted column 50 in cycle %0d ahead of column 2 in cycle %0d",
+                       row, last_grant[row * 64 + 50], last_grant[row * 64 + 2]));
+    wait_quiet(50);
+    check_totals("row order after core reset");
   endtask
 
   // Duplicated returns, returns after a sender reset, and the register map
@@ -2122,10 +2162,8 @@ module csch_tb;
   // One class, no cap or overcommit limit reached and no credit returns. Every
   // sender is watched against the sweep's bound of 8 x eligible senders + 1,024,
   // counted here in cycles, which is stricter than counting class grants.
-  task automatic run_row_shape(int senders[$], int window, string label, output longint worst);
+  task automatic run_row_shape(int senders[$], int window, longint limit, string label, output longint worst);
     longint start;
-    longint limit;
-    limit = 8 * senders.size() + 1024;
     csr_write(ADDR_CTRL, 0);
     start = messages_taken[MSG_REQUEST];
     foreach (senders[i])
@@ -2164,7 +2202,7 @@ module csch_tb;
       senders.push_back(columns[i]);
       senders.push_back(64 + columns[i]);
     end
-    run_row_shape(senders, 2500, "rows 0 and 1 at columns 0, 8, 9 and 10", worst);
+    run_row_shape(senders, 2500, 8 * senders.size() + 1024, "rows 0 and 1 at columns 0, 8, 9 and 10", worst);
     note($sformatf("rows 0 and 1 at columns 0, 8, 9 and 10: longest gap %0d cycles, bound %0d",
                    worst, 8 * senders.size() + 1024));
 
@@ -2173,12 +2211,42 @@ module csch_tb;
       senders.push_back(s);
     for (int k = 0; k < 4; k++)
       senders.push_back(128 + 8 * k);
-    run_row_shape(senders, 3500, "rows 0 and 1 full, row 2 in bank 0", worst);
+    run_row_shape(senders, 3500, 8 * senders.size() + 1024, "rows 0 and 1 full, row 2 in bank 0", worst);
     note($sformatf("rows 0 and 1 full, row 2 in bank 0: longest gap %0d cycles, bound %0d",
                    worst, 8 * senders.size() + 1024));
+
+    // bank 0 kept busy by an earlier pick in the pipeline
+    senders = '{8, 72, 73};
+    for (int s = 128; s < 192; s++)
+      senders.push_back(s);
+    run_row_shape(senders, 3500, 8 * senders.size() + 1024, "row 0 at 8, row 1 at 8 and 9, row 2 full", worst);
+    note($sformatf("row 0 at 8, row 1 at 8 and 9, row 2 full: longest gap %0d cycles, bound %0d",
+                   worst, 8 * senders.size() + 1024));
+
+    // a class-1 row in bank 0 that takes every reservation of bank 0
+    // Both classes have weight 1 and are always ready, so each gets half of
+    // the grants, and the bound in cycles is doubled.
+    set_group_class(1, 1);
+    senders = '{0, 1, 2, 3, 64, 72, 80, 88};
+    run_row_shape(senders, 4000, 2 * (8 * senders.size() + 1024), "row 0 at 0 to 3, class-1 row 1 in bank 0", worst);
+    note($sformatf("row 0 at 0 to 3, class-1 row 1 in bank 0: longest gap %0d cycles, bound %0d",
+                   worst, 2 * (8 * senders.size() + 1024)));
+    senders.delete();
+    for (int s = 0; s < 64; s++)
+      senders.push_back(s);
+    senders.push_back(64);
+    senders.push_back(72);
+    senders.push_back(80);
+    senders.push_back(88);
+    run_row_shape(senders, 5000, 2 * (8 * senders.size() + 1024), "row 0 full, class-1 row 1 in bank 0", worst);
+    note($sformatf("row 0 full, class-1 row 1 in bank 0: longest gap %0d cycles, bound %0d",
+                   worst, 2 * (8 * senders.size() + 1024)));
+    set_group_class(1, 0);
   endtask
 
-  // Random sparse rows of one class over few banks, one short trial each
+  // Random sparse rows over few banks, one short trial each
+  // Every second shape spreads its rows over two classes of weight 1, which
+  // halves each class's share of the grants, so its bound in cycles is doubled.
   task automatic test_row_shapes_random();
     int     trials;
     int     seed;
@@ -2200,6 +2268,9 @@ module csch_tb;
       int    banks[$];
       int    row_count;
       int    bank_count;
+      int    classes;
+      int    row_class[8];
+      longint limit;
       string shape;
       row_count = $urandom_range(8, 2);
       bank_count = $urandom_range(3, 1);
@@ -2217,12 +2288,16 @@ module csch_tb;
       end
 
       shape = "";
+      classes = trial % 2 + 1;
       foreach (rows[r]) begin
         int columns;
         int placed;
         columns = $urandom_range(5, 1);
         placed = 0;
-        shape = {shape, $sformatf(" row %0d:", rows[r])};
+        row_class[r] = $urandom_range(classes - 1);
+        if (row_class[r] != 0)
+          set_group_class(rows[r], row_class[r]);
+        shape = {shape, $sformatf(" row %0d (class %0d):", rows[r], row_class[r])};
         while (placed < columns) begin
           int column;
           column = banks[$urandom_range(bank_count - 1)] + 8 * $urandom_range(7);
@@ -2234,9 +2309,12 @@ module csch_tb;
         end
       end
 
-      run_row_shape(senders, 8 * senders.size() + 1500, $sformatf("row shape %0d", trial), worst);
-      note($sformatf("row shape %0d,%s: longest gap %0d cycles, bound %0d", trial, shape, worst,
-                     8 * senders.size() + 1024));
+      limit = classes * (8 * senders.size() + 1024);
+      run_row_shape(senders, limit + 500, limit, $sformatf("row shape %0d", trial), worst);
+      note($sformatf("row shape %0d,%s: longest gap %0d cycles, bound %0d", trial, shape, worst, limit));
+      foreach (rows[r])
+        if (row_class[r] != 0)
+          set_group_class(rows[r], 0);
       if (worst > worst_all) begin
         worst_all = worst;
         worst_trial = trial;
