@@ -17,8 +17,10 @@ T5. Each T case got a directed part in the run named, which was run on the
 RTL before and after the fix. A fourth review read the scheduler after the
 T1 to T3 fixes and the ECO revision's bank port rule and gave U1, which got
 a directed part in the same way. A fifth review traced the in-row pick after
-the U1 fix by hand and gave V1 and V2, and the fix for them was read by one
-more reviewer before the release run (record review_5).
+the U1 fix by hand and gave V1 and V2. The first fix for them was read by
+one more reviewer before the release run, with a harness of the scheduler
+alone, and gave V3 and V4. Its random shapes over two classes, also in the
+bench now, show V5, which is open (record review_5).
 
 .. list-table::
    :header-rows: 1
@@ -308,3 +310,35 @@ bound of 8 x eligible senders + 1,024, held in cycles.
        at its error limit). After it the longest gaps are 240 cycles (base)
        and 352 cycles (ECO) for V2 and 160 and 144 cycles over the random
        shapes.
+   * - V3
+     - Row 0 at sender 8, row 1 at 72 and 73, row 2 full. A one-read
+       reservation of row 2 is spent by a read of row 2 that G0 had already
+       picked while bank 0 was still busy, and the pointer then moves past
+       the column. All eight bank-0 senders of row 2 are never granted, on
+       0663841 too.
+     - serious
+     - The reservation is spent only at a read after the bank's last pick,
+       and a read before that reads the row again.
+     - ``hotspot``: this case, bound 1,560 cycles. Starved before, longest
+       gap 200 cycles after on both revisions.
+   * - V4
+     - Row 0 at senders 0 to 3 in class 0, row 1 at 64, 72, 80 and 88 in
+       class 1. Row 1 takes the bank-0 reservation again each time it ends,
+       and row 0's held column 0 meets it at every read. Senders 0 and 3 are
+       never granted (sender 0 on 0663841), and 62 senders with row 0 full.
+     - serious
+     - A held column that meets another row's reservation leaves a claim,
+       which becomes the next reservation with its row read again.
+     - ``hotspot``: both shapes, bound doubled for two classes. Starved
+       before, longest gaps 20 and 256 cycles after on both revisions.
+   * - V5
+     - Two classes over banks 1 and 3 (random shape 15): class-0 rows with
+       only bank-1 senders keep bank 1 reserved, bank 3 is busy or full, and
+       every read of the class-1 row 19 is dropped by the reservation alone.
+       Its four senders are never granted, on 0663841 and 6e954c1 too.
+     - serious
+     - Open. Claims for rows that the reservation empties, a timeout on
+       one-read reservations and such claims as ordinary reservations each
+       failed more harness shapes.
+     - ``hotspot`` random shape 15 fails on both revisions (listed).
+

@@ -242,15 +242,26 @@ A held column can still be masked at every read of its row, either because
 two rows fall into a pattern in which the bank is free only when the pointer
 has just moved on (V1 of the design review), or because a third row keeps
 the bank busy at every read of the others (V2). When the mask passes over
-the held column a second time, the row therefore takes the reservation for
-that column although it still has a choice, and its class sets its group
-pointer back to the row, so the row is read again at the class's next pick.
-The bank is then closed for about two cycles. Such a reservation ends at
-that read in any case, and if the column was still blocked (a full write
-buffer), the pointer moves past it. A reservation that lasted until the row
-came round again closed a bank for up to 62 cycles with every row of a class
-active, and holding a column for as long as a full buffer blocks it keeps a
-row on the columns just past it.
+the held column a second time, the row therefore takes a one-read
+reservation for that column although it still has a choice, and its class
+sets its group pointer back to the row, so the row is read again at the
+class's next pick. The bank is then closed for about two cycles. The
+reservation is spent at the first read of its row after the bank's last
+pick, and a read before that (one that G0 had already picked, V3) reads the
+row again. If the column is still blocked at the read that spends it (a
+full write buffer), the pointer moves past it. A reservation that lasted
+until the row came round again closed a bank for up to 62 cycles with every
+row of a class active, and holding a column for as long as a full buffer
+blocks it keeps a row on the columns just past it.
+
+A held column that meets a reservation of another row leaves a claim, one
+for the whole block. When the standing reservation ends, the claim becomes
+the next one-read reservation and its class reads its row again. Without it
+a row whose senders are all in one bank takes that bank's reservation again
+each time it ends, and the held column never finds the bank free (V4). A
+claim is dropped when its row picks without a reservation in its way. A row
+whose every read is emptied by other rows' reservations gets no claim, and
+with two classes over two banks such a row can still starve (V5, open).
 
 A class whose row the busy banks empty also sets its group pointer back to
 that row, so its next pick reads the same row again. The group arbiters move on

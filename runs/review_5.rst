@@ -153,8 +153,141 @@ parasitics at SS:
 All start at the G1 row register (``cmd_sender[7]_reg``), as in release_5,
 whose repair closed the same path family to +5.3 ps after routing.
 
+Independent reading of the fix
+------------------------------
+
+Before the release run, the fix of 6e954c1 was read by a reviewer who had no
+part in it, against the cases of the design review's fourth and fifth
+groups. The reviewer built a harness of the scheduler alone (the RTL of
+``csch_sched`` with a behavioural bank whose full flag covers the two cycles
+after each command) and repeated the earlier reviews' figures on 0663841
+with it. It reported two serious faults, both also seen in the bench:
+
+- Fault B: a one-read reservation can be spent by a read of its row that G0
+  had already picked, while the bank is still busy from an earlier pick. Row
+  0 at sender 8, row 1 at 72 and 73 and row 2 full: all eight bank-0 senders
+  of row 2 are never granted, on 0663841 as well (bench: ``sender 128
+  eligible and not granted while class 0 made 2048 grants (limit 1560)``).
+- Fault A: a held column that meets a reservation of another row keeps the
+  pointer, and a class-1 row with only bank-0 senders takes the reservation
+  again each time it ends. Row 0 at senders 0 to 3 (class 0) and row 1 at
+  64, 72, 80 and 88 (class 1): senders 0 and 3 are never granted, against
+  only sender 0 on 0663841. With row 0 full, 62 senders starve (8 on
+  0663841).
+
+Its harness also drew 1,500 random shapes of two to eight rows, half of
+them over two classes: 226 failed on 6e954c1 and 1,027 on 0663841, every
+one it read being fault A or B. The reviewer found the rest of both groups'
+cases held (U1, three, four and eight full rows, the one-row incast, rows
+in banks 0, 1, 0, 1, two classes at weights 3 and 1, the wrap at column 63,
+T3's class without tokens), and did not work the cases with credit returns,
+caps or overcommit limits, group-class moves, a core reset while a pointer
+is held, or the timing of the new group-pointer term.
+
+Second fix
+----------
+
+Commit 5a3535f changes three things, each judged with the reviewer's
+harness (1,500 random shapes and the named cases) and then with the bench:
+
+- A one-read reservation is spent only at a read of its row that comes after
+  the bank's last pick (``bank_picked``, the two previous picks without the
+  full flag). A read of the row while the bank is still busy keeps the
+  reservation and reads the row again. This closes fault B.
+- A held column that meets another row's reservation leaves a claim (row,
+  column and class). When the reservation ends, the claim becomes the next
+  one-read reservation, and its class reads the row again. A claim is
+  dropped when its row picks with no reservation in its way. This closes
+  fault A.
+- At the read that spends a one-read reservation, the pointer moves past only
+  the reserved column itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Harness result (1,500 random shapes)
+     - 0663841
+     - 6e954c1
+     - 5a3535f
+   * - Shapes with a sender over the bound
+     - 1,027
+     - 226
+     - 4
+   * - Fault A, row 0 at 0 to 3 (longest gap, cycles)
+     - sender 0 starved
+     - senders 0 and 3 starved
+     - 20
+   * - Fault A with row 0 full
+     - 8 starved
+     - 62 starved
+     - 256
+   * - Fault B
+     - 8 starved
+     - 8 starved
+     - 216
+
+Two of the four shapes left are over the harness's bound in cycles only
+(1,896 and 1,784 cycles against 1,648 and 1,640, with the grants shared by
+two classes), and their senders are granted. The other two (seeds 676 and
+1,231) starve a row whose candidates sit in a bank that rows of another
+class keep reserved, so that each of its reads is dropped by the
+reservation alone. Both fail in the same way on 0663841 and 6e954c1. Three
+attempts at this family were judged with the harness and not kept: a claim
+also for a row that the reservation empties (8 shapes failed, and a claim
+that became a reservation without a reread left it standing while its class
+cycled on dropped rows), the same with a timeout of eight cycles on one-read
+reservations (24), and the same with such claims kept as ordinary
+reservations (16).
+
+The bench's random part now draws every second shape over two classes of
+weight 1, with the bound in cycles doubled, and the two review cases are
+directed parts. On 5a3535f every run passes on both revisions except
+``hotspot``, where random shape 15 (rows 28, 56, 53 and 19 in class 1, rows
+41 and 59 in class 0, banks 1 and 3 only) starves all four senders of row
+19, on both revisions::
+
+    BENCH FAIL [hotspot] cycle 127962: sender 1259 not granted for 2288 cycles
+    BENCH FAIL [hotspot] cycle 127983: sender 1251 not granted for 2288 cycles
+    BENCH FAIL [hotspot] cycle 128007: sender 1257 not granted for 2288 cycles
+    BENCH FAIL [hotspot] cycle 128018: sender 1217 not granted for 2288 cycles
+
+The harness starves the same row with the RTL of 0663841, 6e954c1 and
+5a3535f, so the shape shows a fault that the earlier benches did not reach,
+not one that the fix made. It stays in the bench as a listed miss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part (bench, 5a3535f)
+     - Base
+     - ECO
+   * - V1 rows, longest gap (cycles)
+     - 12
+     - 12
+   * - V2 rows
+     - 240
+     - 352
+   * - Fault B rows
+     - 200
+     - 200
+   * - Fault A rows, row 0 at 0 to 3 / row 0 full
+     - 20 / 256
+     - 20 / 256
+   * - T3 (``pacing``), fewest bank-0 grants per 1,000 cycles
+     - 123
+     - 123
+   * - ECO starved-bank part, grants per 1,500 cycles
+     - \-
+     - 1,273 to 1,282
+   * - Random shapes
+     - shape 15 fails
+     - shape 15 fails
+
 Not run
 -------
+
+- The second fix was not read again by a reviewer before the release run.
+- Placement of 5a3535f was read only in the release run.
 
 - The 0663841 RTL was not run with more random seeds.
 - The random part draws rows of one class only, with no credit returns.
