@@ -541,3 +541,12 @@ not produce the figure.
      - \-
      - \-
      - 7,770
+   * - :doc:`eco_mutants_3` (port traces of the five survivors)
+     - 6e954c1 with the first version of the new part
+     - both revisions, mutant check only; ECO 26 of 30, base 27 of 30
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
