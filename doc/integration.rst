@@ -190,8 +190,9 @@ record cts_3), in which the clock gates drive their registers directly and
 a buffer beside the clock pin takes the port's load. On extracted wires in
 its release run release_5, the sign-off command's mean clock arrival figures
 were 356, 260 and 205 ps for ``clk_core`` and 140, 98 and 74 ps for
-``clk_csr`` at SS, TT and FF, and the ECO revision's differ by less than
-1 ps.
+``clk_csr`` at SS, TT and FF. Release 1.2 (release_6) has the same tree
+scripts on a new placement, and gives 359, 262 and 208 ps for ``clk_core``
+and 140, 98 and 74 ps for ``clk_csr`` at the port registers.
 
 The ECO revision keeps the base revision's clock tree. Its 16 new flops hang
 on existing leaf nets of ``clk_core``.
@@ -242,12 +243,8 @@ and ``grant_ready`` goes only into the skid buffer there.
 Timing, congestion and IR
 -------------------------
 
-The figures below are release 1.0's: the base revision's from the sign-off
-run of signoff_6, on extracted wires with 5% OCV, and the ECO revision's
-from eco_1. The release run release_1 (commit 9d1c52d) rebuilt both
-databases and repeated every figure of this section. Release 1.1's figures
-(run record release_5) are in the README's table: setup +5.3 ps at SS, hold
-+1.4 ps at FF, no router marker, 2.81% static IR drop. Paths through the macros are estimates, since
+The figures below are release 1.2's, from its release run (release_6) on
+extracted wires with 5% OCV. Paths through the macros are estimates, since
 the macros' Liberty is typical only.
 
 .. list-table::
@@ -258,22 +255,34 @@ the macros' Liberty is typical only.
      - Hold (ps)
      - Worst setup path
    * - func, SS
-     - +12.1
-     - +32.7
-     - ``g_bank[1]`` forward merge to ``g4_state[54]``
+     - +10.1
+     - +24.3
+     - ``g_bank[5]`` read word to ``res_eligible``
    * - func, TT
-     - +248.4
-     - +22.7
+     - +225.3
+     - +18.7
      - ``grant_ready`` to the skid buffer
    * - func, FF
-     - +307.6
-     - +10.0
+     - +288.7
+     - +10.8
      - ``grant_ready`` to the skid buffer
    * - shift, SS / TT / FF
-     - +6,014 / +6,284 / +6,441
-     - +32.7 / +22.7 / +10.0
-     - ``scan_mode`` to ``csr_rdata[31]``
+     - +5,983 / +6,278 / +6,430
+     - +24.3 / +18.7 / +10.8
+     - ``scan_mode`` to a clock gate of the register block
 
+The worst hold path at FF is ``req_data[3]`` into the request FIFO's write
+data, and at SS ``scan_in[5]`` into bank 4. The detailed router ended with no
+marker after eight iterations and 456,839 um of wire. Static IR drop is
+2.80% on ``VDD`` and 2.37% on ``VSS``, worst at the bitmap register file in
+the north band.
+
+The ECO revision (release_6) keeps these figures within a picosecond or two:
+setup +10.1 ps at SS, hold +20.1 / +18.1 / +10.1 ps at SS, TT and FF, the
+same IR drop. Its stage added 165 cells, routed 248 nets again in one router
+run, and closed with no marker.
+
+The figures of release 1.0 (signoff_6 and eco_1) follow for comparison.
 The worst hold path at FF is the bitmap register file's write data. Global
 routing after placement uses at most 34% of any layer's tracks (M3) with no
 overflow, and 88% in the worst bin of 4 x 4 gcells, in the channels between

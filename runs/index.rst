@@ -550,3 +550,12 @@ not produce the figure.
      - \-
      - \-
      - \-
+   * - :doc:`release_6` (release 1.2; both revisions SIGNOFF FAIL on bench, coverage, mutants and gate simulation, review case V5; every layout and timing check passes)
+     - 5a3535f
+     - sign-off
+     - +10.1
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 8,360

@@ -9,80 +9,72 @@ per-class group summaries and weighted round robin, paces grants through token
 buckets into a 128x64 output queue, and limits the credit in flight from the
 receive-buffer depth. The flat block `csch` has eleven SRAM macros.
 
-![csch floorplan: macros, cells by unit, keep-out, pins and M5 to M7 wires](runs/release_5/floorplan.png)
+![csch floorplan: macros, cells by unit, keep-out, pins and M5 to M7 wires](runs/release_6/floorplan.png)
 
-The picture is the final layout of commit ff163ba (release_5), drawn by
+The picture is the final layout of commit 5a3535f (release_6), drawn by
 `flow/floorplan_picture.tcl`, which `make signoff` also runs on the final
 database.
 
-Release 1.1 is commit ff163ba. Its release run (run record `release_5`),
-one `make signoff` from a clean checkout in 2 h 50 min, rebuilt both
+Release 1.2 is commit 5a3535f. Its release run (run record `release_6`),
+one `make signoff` from a clean checkout in 2 h 46 min, rebuilt both
 revisions and gave every figure below. **The design is not signed off.**
 
-- The base revision passes the whole sign-off run: `signoff run
-  signoff/csch.toml` gives SIGNOFF PASS, and the project's scan shift,
-  four-state and floorplan checks pass.
-- The ECO revision ends in SIGNOFF FAIL on one check, electrical: 8 input
-  pins of new arbiter cells in banks 4 to 7 at up to 361 ps of slew against
-  320 ps, all loads of one 48-pin base net that the ECO joins. The ECO stage
-  repaired only when its own paths failed timing, and they did not. Its
-  mutant check is OPEN, 25 of 30 mutants caught against 85%. Every other
-  check of the command, equivalence and the frozen base layout among them,
-  passes, and so do its scan shift, four-state and floorplan checks.
+- Both revisions fail the sign-off command's bench check, because the
+  `hotspot` run's random shape 15 starves one row of a two-class shape
+  (design review case V5, below). Coverage, mutants and gate simulation,
+  which need every run to pass, cannot measure while it fails. These four
+  checks are listed in `signoff/pending` for both revisions (since 112e998,
+  after the release commit, so the release run reports them as failed).
+- Every other check of the command passes on the base revision, timing,
+  layout, DRC, LVS, equivalence and IR among them, and so do the project's
+  scan shift, four-state and floorplan checks. The ECO revision passes the same checks, the frozen base layout, the proved equivalence of the layout to the patched RTL and the slew check that failed in release 1.1 among them, with 165 cells added and 0 moved.
 - On both revisions the plan's own clock-tree budgets (insertion at most
-  400 ps and skew at most 60 ps over all registers at SS), which the
-  requirements do not set, are missed: 422.0 ps max insertion (382.0 ps
-  mean) and 78.7 ps skew on the base revision, after four attempts on the
-  tree.
+  400 ps and skew at most 60 ps over all registers), which the requirements
+  do not set, are missed: 452.4 ps max insertion (384.7 ps mean) and 108.3
+  ps skew at SS, 80.7 ps at FF, on the base revision.
 
-The clock budgets and the mutant check are listed in `signoff/pending` with
-their figures and causes; the slew miss was listed at the release and is
-fixed since (below). `signoff run --release` was not run, since the ECO
-revision fails.
+`signoff run --release` was not run, since neither revision passes.
 
-Since release 1.0, the scheduler's in-row pick has a fix for the review case
-U1, in which two rows of one class starved half of their senders (run
-record `review_4`); the clock tree is built anew, with the gates driving
-their registers directly and cloned by size and spread (`cts_3`); the
-global-route repair buffers the scan-enable nets; synthesis keeps the small
-arrays under their RTL names; and the rows keep 1.08 um off the keep-out
-(release_4 left one router marker where a flop abutted it).
-
-After release 1.1, the ECO stage repairs slew on the nets that it changes
-before it routes them, the fix for the electrical miss above. Run on
-release_5's base build folder (run record `eco_route_3`), it inserted 3
-buffers on that net, and the ECO revision's electrical and frozen-layout
-checks passed (worst slew 272.7 ps), with 163 cells added and 0 moved. That
-was not a clean release run; see Open items.
+Since release 1.1, the scheduler's in-row pick holds a bank-masked column
+until it is chosen, takes a one-read bank reservation on a second pass over
+it and reads the row again, and hands the reservation on through a claim
+when another row holds it. This fixes the review cases V1 to V4 (run record
+`review_5`), which starved senders on 0663841. The bench holds every sender
+to the interface's bound (now stated: 8 x N + 1,024 grants of its class)
+with directed row cases and random row shapes over one and two classes, and
+checks the in-group order after a core reset, which the interface now
+states (`eco_mutants_3`). The ECO stage repairs slew on the nets that it
+changes before routing them (`eco_route_3`).
 
 | Target | Specification | Base revision | ECO revision |
 |---|---|---|---|
-| Core clock, setup | 1,205 ps at SS, 36 ps uncertainty, 5% OCV | +5.3 ps, both modes | +5.5 ps |
-| Hold | at SS and FF, 8 ps uncertainty | +4.8 ps SS, +8.5 ps TT, +1.4 ps FF, both modes | +7.3, +6.0, +3.7 ps |
-| Slew, capacitance | Liberty limits (320 ps) | 0 pins over, worst 266 ps at SS | **8 pins over, up to 361 ps at SS** |
-| Port-register skew | 5% of the period (60.25 ps) | 24.4 ps at SS | 24.3 ps |
+| Core clock, setup | 1,205 ps at SS, 36 ps uncertainty, 5% OCV | +10.1 ps, both modes | +10.1 ps |
+| Hold | at SS and FF, 8 ps uncertainty | +24.3 ps SS, +18.7 ps TT, +10.8 ps FF, both modes | +20.1, +18.1, +10.1 ps |
+| Slew, capacitance | Liberty limits (320 ps) | 0 pins over, worst 266 ps at SS | 0 pins over, worst 266 ps at SS |
+| Port-register skew | 5% of the period (60.25 ps) | 36.2 ps at SS in func, 38.3 ps in shift | 36.1 ps in func, 38.4 ps in shift |
 | Sustained throughput | 1,000 grants per 1,000 cycles | 1,000 (`FIGURE grants_per_kcycle`) | 1,000 |
-| Lone sender re-grant | at most 7 cycles | 6 cycles | 6 cycles, also with the sender's bank flooded |
-| Two-row incast (review case U1) | every sender granted in every 256 cycles | longest gap 128 cycles | 128 cycles |
-| Cells | about 45,000 | 55,220 synthesised, 59,979 placed and routed | 56,515 synthesised, 60,099 |
+| Lone sender re-grant | at most 7 cycles | 6 cycles | 6 cycles |
+| Every sender granted within 8 x N + 1,024 grants of its class | interface note | **fails on random shape 15 (V5)**; review cases V1 to V4 pass, longest gaps 12 to 256 cycles | **the same** |
+| Cells | about 45,000 | 55,036 synthesised, 60,569 placed and routed | 56,360 synthesised, 60,694 |
 | `NUM_CLASSES` | 4 to 12, planned 8 | 4 (run synth_classes) | 4 |
 | Outline | at most 39,893 um2 (locked) | 244.62 x 163.08 um | same |
-| Starting utilisation | 52% of the outline less the keep-out | 52.1% | same |
-| SLVT share | at most 25% of cells | 11.5% | 11.5% |
-| Clock insertion and skew (plan budgets) | 400 ps and 60 ps at SS | **382.0 ps mean, 422.0 ps max, 78.7 ps skew** over all registers; 51.5 ps skew at FF | **382.7, 422.6 and 78.5 ps** |
-| Routing | M1 to M7, no marker | 0 markers, 448,074 um | 0 markers, 450,821 um |
-| Static IR drop | at most 3% per rail | 2.81% VDD, 2.38% VSS (fed at the M9 pins); 0.84% at the bank port arbiters (signoff_6) | the same |
-| Power | | 79.95 mW at TT on the sustained workload | 80.0 mW |
-| DRC, LVS, equivalence, crossings, RTL match, gate simulation, clocks, routing, grid | pass | pass (DRC on the windows that the command samples) | pass, and the frozen base layout |
+| Starting utilisation | 52% of the outline less the keep-out | 52.0% | same |
+| SLVT share | at most 25% of cells | 12.2% | 12.3% |
+| Clock insertion and skew (plan budgets) | 400 ps and 60 ps at SS | **384.7 ps mean, 452.4 ps max, 108.3 ps skew** over all registers; **80.7 ps** at FF | **384.9, 452.5 and 108.3 ps**; **80.7 ps** at FF |
+| Routing | M1 to M7, no marker | 0 markers, 456,839 um | 0 markers, 459,715 um |
+| Static IR drop | at most 3% per rail | 2.80% VDD, 2.37% VSS (fed at the M9 pins); 0.84% at the bank port arbiters (signoff_6) | 2.80% VDD, 2.37% VSS |
+| Power | | 80.25 mW at TT on the sustained workload | 80.30 mW |
+| DRC, LVS, equivalence, crossings, RTL match, clocks, routing, grid | pass | pass (DRC on the windows that the command samples) | pass, and the frozen base layout |
+| Gate simulation | every run on both netlists | **fails on the hotspot run (V5)** | **the same** |
 | Scan shift, four-state, floorplan | pass | pass | pass, chains balanced without the 16 new flops |
-| ECO cells added and moved | at most 400 | | 160 added, 0 moved, 40 removed, 246 nets routed again, 128 nets with changed wires |
-| RTL coverage | 90% of lines and branches | 98.6% and 98.2% | 99.4% and 98.5% |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | **25 of 30**, 19 of 20 |
+| ECO cells added and moved | at most 400 | | 165 added (5 of them slew buffers), 0 moved, 40 removed, 248 nets routed again in one router run, 130 nets with changed wires |
+| RTL coverage | 90% of lines and branches | **not measured (V5)**; 98.6% and 98.2% in release_5 | **not measured** |
+| Mutants | 85% of 30, 70% of 20 in control | **not measured (V5)**; 27 of 30 with the first version of the core-reset part (`eco_mutants_3`) | **not measured**; 26 of 30 there |
 
-Every figure in the table is of release_5, the release run of commit
-ff163ba, unless the row names another run. Release 1.0 (commit 9d1c52d,
-run record `release_1`) gave +12.1 ps setup, +10.0 ps hold at FF, 497.2 ps
-insertion and 89.9 ps skew, and passed the ECO revision's slew check.
+Every figure in the table is of release_6, the release run of commit
+5a3535f, unless the row names another run. Release 1.1 (commit ff163ba,
+run record `release_5`) passed every check of the base revision with +5.3
+ps setup and +1.4 ps hold at FF, and failed the ECO revision's slew check.
 
 Figures that rest on the macros' timing are estimates, because the SRAM
 Liberty is typical only and carries a 10% derate.
@@ -181,7 +173,13 @@ directed parts in the `hotspot`, `incast` and `pacing` runs fail on the RTL
 of the freeze and pass on both versions. The row pointer rule changed in
 28b26da for the fourth review's case U1 (run record `review_4`): the
 two-row part of the `incast` run fails on 165c423 and passes on both
-revisions after it.
+revisions after it. It changed again in 6e954c1 and 5a3535f for the fifth
+review's cases V1 and V2 and for V3 and V4, which an independent reading of
+the first of these fixes found (run record `review_5`): a masked column holds
+the row pointer, a second pass over it takes a one-read bank reservation with
+the row read again, and a held column that meets another row's reservation
+leaves a claim for the next one. The directed parts in the `hotspot` run
+fail on 0663841 and pass on both revisions after it.
 
 ## Open items
 
@@ -194,33 +192,36 @@ revisions after it.
   where the requirements set it. Release 1.0's tree gave 497.2 ps and 89.9
   ps (release_1); the best skew of the fourth attempt (`cts_3`) was 62.3 ps
   at SS (release_4), with 437.9 ps max insertion.
-- The ECO revision's slew check failed in release 1.1 (release_5): 8 pins
-  at 342 to 361 ps against 320 ps at SS, the B pins of the new cells `_21_`
-  and `_32_` of the bank port arbiters of banks 4 to 7, all loads of one
-  48-pin base net driven by a BUFx3. The ECO stage then repaired only when
-  its own paths failed timing. Since the fix that followed the release, the
-  check passes on a rerun of the ECO stage (`eco_route_3`), so the item is
-  no longer in `signoff/pending`; a clean release run with the fix is still
-  to make.
-- The ECO revision fails the mutant check: 25 of 30 mutants caught against
-  85% (`eco_mutants_1`, and again on the RTL with the U1 fix,
-  `eco_mutants_2`, release_3). The survivor lets one bank's starvation
-  count wrap from 3 to 0 while the queue head cannot start, where the rule
-  holds it at 3. The ECO's bank port check catches it with a checker inside
-  the bank. Two port-level attempts found no outcome that the ports show: a
-  per-bank rate part catches a count that never rises, not this one, and
-  loads that hold a backed-up head at 3 against grants for its own sender
-  show only a one-cycle swap of a message and a grant, which the interface
-  allows in both orders.
+- The scheduler can still starve a row when its candidates sit in a bank
+  that rows of another class keep reserved and every read of it is dropped
+  by the reservation alone (design review case V5, run record `review_5`).
+  The `hotspot` run's random shape 15 shows it on both revisions: the four
+  senders of the class-1 row 19 are never granted. The same shape starves on
+  0663841 and 6e954c1, so it is not new, but the bench reached it only with
+  the two-class shapes of 5a3535f. While it fails, the bench check fails on
+  both revisions, and the coverage, mutant and gate-level checks, which need
+  every run to pass, cannot measure. All four are listed for both
+  revisions. A scheduler harness (1,500 random shapes, half over two
+  classes) gives 4 failing shapes on 5a3535f against 226 on 6e954c1 and
+  1,027 on 0663841, two of them of this kind. Three fixes were tried on it
+  and failed more shapes. A fix needs the single reservation to be shared
+  fairly between the rows that wait for it.
+- The ECO revision's mutant check caught 25 of 30 in release 1.1. Port
+  traces of all five survivors (`eco_mutants_3`) found that survivor 24, a
+  core reset that leaves row 49's pointer where it was, had never been
+  exercised. The interface note now states the in-group order after a core
+  reset, and a part of the `core_reset` run checks it over all 64 rows. With
+  a first, one-row version of that part the check gave 26 of 30 on the ECO
+  revision and 27 of 30 on the base. It cannot run on 5a3535f while V5
+  fails (above). Survivor 12, the ECO's starvation count wrapping from 3 to
+  0, changes only the order of grants, which the interface leaves free, and
+  survivors 18, 19 and 20 change no output in any cycle of the twelve runs.
 - The ECO stage's router stopped with DRT-1231 on pins of flops that the ECO
   does not touch in signoff_6, release_1 and release_5, and make ran the
-  stage again with those nets' wires taken off (three runs in release_5).
-  In release_3 the stage routed in one run. The access points that the base
-  database stores are the ones that a new pin access finds (211,647 pins,
-  none differs). In release_5 the two failing pins were on nets with no pin
-  on an ECO cell, and neither was among the four pins whose preferred
-  access points the stage's own pin access moved, so a moved access point
-  is not the cause. The cause is not found, and the retry stays.
+  stage again with those nets' wires taken off. In release_6, as in
+  release_3, the stage routed in one run. In release_5 neither failing pin
+  was among the pins whose preferred access points the stage's own pin
+  access moved, so the cause is not found, and the retry stays.
 
 In release 1.0 the base revision's closure came from the route stage's
 repair on the extracted wires, in the router's own session: the global-route
@@ -234,11 +235,12 @@ them; since b53e8f0 it repairs with the test inputs free.
 
 `make test` runs the sign-off command's function checks on both revisions,
 the ECO's bank port check and its negative, and the flow through placement.
-A clean clone of ff163ba passed it in 8 min 48 s beside the first minutes of
-release_5 (9d1c52d took 7 min 34 s alone, and 801638f 18 min 34 s beside
+A clean clone of 68e9bcb passed it in 9 min 10 s beside the clock tree and
+global route of release_6, and one of ff163ba in 8 min 48 s beside the first
+minutes of release_5 (9d1c52d took 7 min 34 s alone, and 801638f 18 min 34 s beside
 release_2's detailed router). The scan shift simulation (about 5 minutes)
 runs in `make signoff`, not in CI. `make signoff` takes about three hours
-for both revisions on this machine (release_5: 2 h 50 min, of which 1 h 41
+for both revisions on this machine (release_6: 2 h 46 min; release_5: 2 h 50 min, of which 1 h 41
 min for the base revision and its sign-off; release_1 took 3.5 hours, most
 of it in the detailed router).
 
