@@ -1,6 +1,6 @@
 --- a/tb/csch_tb.sv
 +++ b/tb/csch_tb.sv
-@@ -2559,6 +2559,289 @@
+@@ -2668,6 +2668,289 @@
      check_served("DEFAULT_CAP raised");
    endtask
  
@@ -290,7 +290,7 @@
    // Return up to count credits, one unit per message, from senders that hold them
    function void return_credit(longint count);
      longint done;
-@@ -2694,7 +2977,11 @@
+@@ -2803,7 +3086,11 @@
      start_up();
      case (test_name)
        "workload":     test_workload();
@@ -303,8 +303,8 @@
        "hotspot": begin
          test_hotspot();
          next_part();
-@@ -2705,6 +2992,8 @@
-         test_row_pairs();
+@@ -2818,6 +3105,8 @@
+         test_reserve_share();
          next_part();
          test_row_shapes_random();
 +        next_part();
@@ -312,7 +312,7 @@
        end
        "incast": begin
          test_incast();
-@@ -2712,11 +3001,15 @@
+@@ -2825,11 +3114,15 @@
          test_incast_window(1, "row 0 incast");
          next_part();
          test_incast_window(2, "rows 0 and 1 incast");
@@ -328,7 +328,7 @@
        end
        "remap":        test_remap();
        "core_reset": begin
-@@ -2733,6 +3026,10 @@
+@@ -2846,6 +3139,10 @@
        end
        "backpressure": test_backpressure();
        "overcommit":   test_overcommit();

@@ -2244,6 +2244,115 @@ module csch_tb;
     set_group_class(1, 0);
   endtask
 
+  // Rows holding every column of banks 2 to 5, two credits each, then every
+  // sender at one credit. A bank reservation left on a row that has gone
+  // inactive would close its bank for good.
+  task automatic test_inactive_reservation();
+    int     rows[8] = '{13, 27, 30, 31, 54, 56, 57, 58};
+    int     senders[$];
+    longint start;
+    cycle_limit = cycle + 60000;
+    sweep_enable = 1;
+    set_default_cap(16'hFFFF);
+    csr_write(ADDR_BDP, 32'h7FFFFF);
+
+    foreach (rows[r])
+      for (int column = 0; column < 64; column++)
+        if ((column % 8) inside {[2:5]})
+          senders.push_back(64 * rows[r] + column);
+    start = port_grants;
+    foreach (senders[i])
+      send(MSG_REQUEST, senders[i], 2);
+    wait_port_grants(start + 2 * senders.size(), 4000, "four banks of eight rows at two credits");
+    if (port_grants < start + 2 * senders.size()) begin
+      show_stranded();
+      check_sender(3747);
+      check_sender(3763);
+    end
+    wait_quiet(100);
+    check_totals("four banks of eight rows at two credits");
+    check_served("four banks of eight rows at two credits");
+
+    start = port_grants;
+    for (int s = 0; s < NUM_SENDERS; s++)
+      send(MSG_REQUEST, s, 1);
+    wait_port_grants(start + NUM_SENDERS, 12000, "every sender at one credit");
+    if (port_grants < start + NUM_SENDERS)
+      show_stranded();
+    wait_quiet(100);
+    check_totals("every sender at one credit");
+    check_served("every sender at one credit");
+  endtask
+
+  // A class-1 row in bank 5 whose reads another row's reservations empty. The
+  // bound is read in grants of the sender's class, as the interface states it.
+  task automatic test_reserve_share();
+    int     senders[7] = '{1931, 1933, 1949, 1965, 259, 275, 1077};
+    int     sender_class[7] = '{0, 0, 0, 0, 1, 1, 1};
+    longint bound[2] = '{8 * 4 + 1024, 8 * 3 + 1024};
+    longint mark[7];
+    longint seen[7];
+    longint worst[2];
+    longint start[2];
+    bit     reported;
+    cycle_limit = cycle + 40000;
+    sweep_enable = 1;
+    set_default_cap(16'hFFFF);
+    csr_write(ADDR_BDP, 32'h7FFFFF);
+    set_group_class(4, 1);
+    set_group_class(16, 1);
+
+    csr_write(ADDR_CTRL, 0);
+    foreach (senders[i])
+      send(MSG_REQUEST, senders[i], 100000);
+    wait_sent();
+    wait_core(100);
+    for (int c = 0; c < 2; c++) begin
+      start[c] = class_count[c];
+      worst[c] = 0;
+    end
+    foreach (senders[i]) begin
+      mark[i] = class_count[sender_class[i]];
+      seen[i] = sender_grants[senders[i]];
+    end
+    csr_write(ADDR_CTRL, 1);
+
+    reported = 0;
+    repeat (8000) begin
+      @(core_tick);
+      foreach (senders[i]) begin
+        int     c;
+        longint gap;
+        c = sender_class[i];
+        if (sender_grants[senders[i]] != seen[i]) begin
+          seen[i] = sender_grants[senders[i]];
+          mark[i] = class_count[c];
+        end
+        gap = class_count[c] - mark[i];
+        if (gap > worst[c])
+          worst[c] = gap;
+        if (gap > bound[c] && !reported) begin
+          fail($sformatf("class-1 row in a reserved bank: sender %0d not granted while class %0d made %0d grants (bound %0d)",
+                         senders[i], c, gap, bound[c]));
+          reported = 1;
+        end
+      end
+    end
+    note($sformatf("class-1 row in a reserved bank: longest gap %0d class-0 grants and %0d class-1 grants, class 0 %0d grants, class 1 %0d grants",
+                   worst[0], worst[1], class_count[0] - start[0], class_count[1] - start[1]));
+
+    csr_write(ADDR_CTRL, 0);
+    foreach (senders[i])
+      send(MSG_RESET, senders[i], 0);
+    wait_sent();
+    csr_write(ADDR_CTRL, 1);
+    wait_quiet(100);
+    check_totals("class-1 row in a reserved bank");
+    check_served("class-1 row in a reserved bank");
+    set_group_class(4, 0);
+    set_group_class(16, 0);
+  endtask
+
   // Random sparse rows over few banks, one short trial each
   // Every second shape spreads its rows over two classes of weight 1, which
   // halves each class's share of the grants, so its bound in cycles is doubled.
@@ -2703,6 +2812,10 @@ module csch_tb;
         test_hotspot_rows(1);
         next_part();
         test_row_pairs();
+        next_part();
+        test_inactive_reservation();
+        next_part();
+        test_reserve_share();
         next_part();
         test_row_shapes_random();
       end
