@@ -12,4 +12,5 @@ set_timing_derate -late 1.05
 set macro_cells [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64 */fakeregfile_128x64}]
 set_timing_derate -early -cell_delay 0.90 $macro_cells
 set_timing_derate -late -cell_delay 1.10 $macro_cells
+set_timing_derate -early -cell_check 1.10 $macro_cells
 set_timing_derate -late -cell_check 1.10 $macro_cells
