@@ -262,11 +262,11 @@ eco-signoff: $(ECO_DIR)/6_final.odb eco-views
 	grep -E '^(ok|MISS|TARGETS|      )' $(ECO_DIR)/check_targets.log || tail -20 $(ECO_DIR)/check_targets.log; \
 	tclsh tests/scan_shift/run.tcl $(ECO_DIR)/6_final.odb $(ECO_DIR)/scan_chains.txt $(ECO_DIR)/scan_shift || status=1; \
 	tclsh tests/four_state/run.tcl $(ECO_DIR)/four_state $(ECO_DIR)/src/rtl/csch_bank_arbiter.sv || status=1; \
-	BUILD_DIR=$(ECO_DIR) FLOORPLAN_ODB=$(ECO_DIR)/6_final.odb ECO_REPORT=$(ECO_DIR)/6_eco.rpt openroad -no_init -exit scripts/check_floorplan.tcl || status=1; \
+	BUILD_DIR=$(ECO_DIR) FLOORPLAN_ODB=$(ECO_DIR)/6_final.odb START_FLOORPLAN_ODB=$(BUILD_DIR)/2_floorplan.odb ECO_REPORT=$(ECO_DIR)/6_eco.rpt openroad -no_init -exit scripts/check_floorplan.tcl || status=1; \
 	exit $$status
 
 eco-function: eco-rtl
-	signoff run signoff/csch_eco.toml --only lock,design,bench --out build/ci/eco_function -j $(THREADS)
+	signoff run signoff/csch_eco.toml --only lock,design,bench,coverage,mutants --out build/ci/eco_function -j $(THREADS)
 
 # The bank port checker is bound inside csch_bank, where a sign-off bench may not reach, so the ECO's
 # own runs are repeated here with it. On the frozen arbiter, whose rule never displaces a grant, they

@@ -102,7 +102,6 @@ set buffer_cell BUFx2_ASAP7_75t_$primary_vt
 
 # FLOORPLAN
 # The outline is the one of RTL freeze, at 52% starting utilisation.
-set start_utilisation 0.52
 set outline_width 244.62
 set outline_height 163.08
 set keepout_share 0.06

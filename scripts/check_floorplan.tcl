@@ -85,8 +85,6 @@ foreach variable {signal_layers clock_layers} {
   report [expr {$top ne "NULL" && [$top getRoutingLevel] <= [$top_signal_layer getRoutingLevel]}] \
     "$variable $range stays at or below M7"
 }
-set start [$settings eval {set start_utilisation}]
-report [expr {abs($start - 0.52) < 1e-6}] "floorplan starts at 52% utilisation (start_utilisation $start)"
 interp delete $settings
 
 set highest {}
@@ -154,24 +152,52 @@ if {$keepout eq ""} {
 }
 
 # UTILISATION
-set cell_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set signals 0
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] ni {POWER GROUND}} {
-      incr signals
+# Cells and macros with signal pins over the outline less the north-east keep-out
+proc utilisation {block} {
+  global dbu
+  set cell_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set signals 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        incr signals
+      }
+    }
+    if {$signals > 0} {
+      set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     }
   }
-  if {$signals > 0} {
-    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set die [$block getDieArea]
+  set core [$block getCoreArea]
+  set free [area_um2 $die]
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$blockage getInstance] eq "NULL" && ![$blockage isSoft]
+        && [$box xMax] >= [$core xMax] && [$box yMax] >= [$core yMax]} {
+      set free [expr {[area_um2 $die] - [area_um2 $box]}]
+    }
   }
+  return [list [expr {$cell_area / $free}] $cell_area $free]
 }
-set free [expr {$die_area - ($keepout eq "" ? 0 : [area_um2 $keepout])}]
-set utilisation [expr {$cell_area / $free}]
-report [expr {$utilisation >= 0.47 && $utilisation <= 0.60}] \
+
+lassign [utilisation $block] used cell_area free
+report [expr {$used >= 0.47 && $used <= 0.60}] \
   [format "utilisation %.1f%% (%.0f um2 of cells and macros in %.0f um2) is within 47%% to 60%%" \
-    [expr {100 * $utilisation}] $cell_area $free]
+    [expr {100 * $used}] $cell_area $free]
+
+set start_odb [expr {[info exists ::env(START_FLOORPLAN_ODB)] ? $::env(START_FLOORPLAN_ODB) : "$build_dir/2_floorplan.odb"}]
+if {[file exists $start_odb]} {
+  set start_db [odb::dbDatabase_create]
+  odb::read_db $start_db $start_odb
+  lassign [utilisation [[$start_db getChip] getBlock]] start cell_area free
+  report [expr {abs($start - 0.52) <= 0.005}] \
+    [format "starting utilisation %.1f%% (%.0f um2 of cells and macros in %.0f um2 of $start_odb) is 52%% within 0.5 points" \
+      [expr {100 * $start}] $cell_area $free]
+  odb::dbDatabase_destroy $start_db
+} else {
+  report 0 "no floorplan database at $start_odb for the starting utilisation"
+}
 
 # PIN SIDES
 set sides {
