@@ -197,8 +197,10 @@ and 140, 98 and 74 ps for ``clk_csr`` at the port registers.
 The ECO revision keeps the base revision's clock tree. Its 16 new flops hang
 on existing leaf nets of ``clk_core``.
 
-- ``rst_core_n`` and ``rst_csr_n`` are active low and may be asserted at any
-  time. They are released inside the block through two-stage synchronisers
+- ``rst_core_n`` and ``rst_csr_n`` are active low. Each reset must be held
+  low for at least four cycles of its own clock, which must run meanwhile.
+  It takes effect at the third edge, and at power-up the outputs are
+  undefined until then. They are released inside the block through two-stage synchronisers
   on their own clocks, so the top needs no synchronous release. After a core
   reset the block clears its sender state for 260 core cycles, and
   ``req_ready`` stays low until then (interface note, section Resets).

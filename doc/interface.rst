@@ -50,7 +50,7 @@ All core-domain ports are sampled and driven on the rising edge of
    * - ``rst_core_n``
      - in
      - south
-     - Core reset, active low, asserted asynchronously.
+     - Core reset, active low. Each reset must be held low for at least four cycles of its own clock, which must run meanwhile. It takes effect at the third edge, and at power-up the outputs are undefined until then.
    * - ``scan_en``, ``scan_mode``
      - in
      - south
@@ -66,7 +66,7 @@ All core-domain ports are sampled and driven on the rising edge of
    * - ``rst_csr_n``
      - in
      - north
-     - Register-port reset, active low, asserted asynchronously.
+     - Register-port reset, active low. Each reset must be held low for at least four cycles of its own clock, which must run meanwhile. It takes effect at the third edge, and at power-up the outputs are undefined until then.
    * - ``csr_req``, ``csr_we``, ``csr_addr[15:0]``, ``csr_wdata[31:0]``
      - in
      - north
@@ -144,8 +144,8 @@ it to zero.
 The effective cap is ``cap`` if it is not zero, else ``DEFAULT_CAP``. A sender is
 *eligible* when outstanding > 0 and in flight < effective cap.
 
-A sender's eligibility is evaluated when a message for it takes effect and
-when a grant reads its state. A write to ``DEFAULT_CAP`` changes the effective
+A sender's eligibility is evaluated when a message or a ``SENDER_CAP`` write
+for it takes effect and when a grant reads its state. A write to ``DEFAULT_CAP`` changes the effective
 cap of every sender whose ``cap`` is 0 at once for those evaluations, but does
 not evaluate them itself. A sender that was held at its cap therefore stays
 unpicked after ``DEFAULT_CAP`` is raised until its next message, which for a
@@ -239,8 +239,9 @@ after a core reset.
   its port evenly, so its grant path and its request path each get one access
   with its write in every four cycles. A bank whose grants wait on credit
   returns, for example senders at a cap of 2 with returns within 40 cycles
-  while further requests keep the bank's queue full, therefore grants once in
-  every four cycles. In the base revision such returns wait behind grant reads
+  while further requests keep the bank's queue full, therefore grants at most
+  once in every four cycles, and exactly that while one of its senders is
+  always eligible. In the base revision such returns wait behind grant reads
   and the bank grants less often.
 
 Classes and weights
@@ -256,10 +257,13 @@ token bucket holds a credit. Among ready classes with D > 0, the first at or
 after the round-robin pointer is served and its D falls by one. When no ready
 class has D > 0, every D is reloaded from ``CLASS_WEIGHT`` first. The pointer
 moves past the served class. A weight of 0 is taken as 1. A pick that does not
-become a grant gives its unit back to D.
+become a grant gives its unit back to D, except a pick that the bank
+reservation of another group alone empties (plan, section Bank choice),
+which keeps it.
 
-Over a window in which two classes stay ready, their grant counts stand in the
-ratio of their weights, within one weight on each side.
+Over a window in which two classes stay ready and no pick is emptied by the
+reservation alone, their grant counts stand in the ratio of their weights,
+within one weight on each side.
 
 Pacing
 ~~~~~~
@@ -268,7 +272,10 @@ The port and each class have a token bucket. A bucket's level L counts 1/65,536
 credit units. A core reset fills every bucket (L = burst x 65,536). Every cycle L grows by
 the rate and is limited to burst x 65,536, so a lower burst takes effect in
 the next cycle. A pick needs L >= 65,536 in its class bucket and in the port bucket and
-takes 65,536 from both. A pick that does not become a grant gives both back.
+takes 65,536 from both. L is limited before a pick takes from it, so at a
+burst of 1 the refill above one credit is lost and a class gets one grant
+every ceil(65,536 / rate) cycles. A pick that does not become a grant gives
+both back.
 Over any window of W cycles a class therefore makes at most burst + W x rate /
 65,536 + 6 grants. A rate of 0x10000 or more is one credit per cycle.
 
@@ -286,7 +293,7 @@ arithmetic shift. A core reset clears F. From F the block derives
 
 so A runs from 2x the bandwidth-delay product at low depth to 1x at high depth.
 When ``DEPTH_HIGH`` is not above ``DEPTH_LOW``, k is 256 for F >= ``DEPTH_HIGH``
-and 0 otherwise. A is recomputed from a snapshot of F at least every 16 cycles,
+and 0 otherwise. A is recomputed every 11 cycles from a snapshot of F taken 11 cycles earlier,
 and reads 0 until the first computation after a core reset. New picks stop
 while T plus the picks still in the pipeline is at or above A, so T never
 exceeds A while A holds still. When A falls, grants already in the pipeline
@@ -311,7 +318,7 @@ Register map
 ~~~~~~~~~~~~
 
 Addresses are byte addresses, and ``csr_addr[1:0]`` is ignored. Unlisted
-addresses read as 0 and ignore writes. Unused bits read as 0.
+addresses read as 0 and ignore writes. Unused bits read as 0 and are ignored on writes.
 
 .. list-table::
    :header-rows: 1
@@ -426,7 +433,7 @@ addresses read as 0 and ignore writes. Unused bits read as 0.
      - ``GROUP_CLASS[g]``
      - RW
      - 0
-     - [3:0] class of group g. A value of ``NUM_CLASSES`` or more is ignored.
+     - [3:0] class of group g. A value of ``NUM_CLASSES`` or more in [3:0] is ignored.
    * - 0x0300
      - ``SENDER_CAP``
      - WO
@@ -462,7 +469,9 @@ before it is free. A read of ``SENDER_STATE_LO`` or
 Resets
 ------
 
-Both resets are asserted asynchronously and leave synchronously, through a
+Each reset must be held low for at least four cycles of its own clock, which
+must run meanwhile. It takes effect at the third edge, and at power-up the
+outputs are undefined until then. Both resets leave synchronously, through a
 two-stage synchroniser in their own clock domain.
 
 Core reset alone (``rst_core_n`` low)
@@ -487,7 +496,8 @@ Register-port reset alone (``rst_csr_n`` low)
   that a write to ``SENDER_CAP`` may or may not take effect. Its acknowledge
   is never given to a later access. An access started in the first cycle after
   the reset ends waits until the cancelled handshake has closed inside the
-  block and then completes normally.
+  block and then completes normally. The master lowers ``csr_req`` while
+  ``rst_csr_n`` is low.
 
 Order where requests meet
 -------------------------

@@ -304,8 +304,9 @@ request reaches the sender state sooner, so its eligibility change and
 stage. With the queue full, the count reaches 3 three cycles after the last
 start, so the head starts at least once in every four cycles. A bank under
 both loads then alternates a grant read and a request operation, each followed
-by its write, and where grants wait on credit returns the bank grants once in
-every four cycles.
+by its write, and where grants wait on credit returns the bank grants at most
+once in every four cycles, and exactly that while one of its senders is always
+eligible.
 
 The bitmap has one write port. Grant-path clears at G5 go first.
 Request-path updates wait in a queue that merges updates to one row, with the
@@ -329,7 +330,8 @@ work the same way.
 
 The depth is registered at the port and filtered every cycle. The allowed
 credit A is computed from the filtered depth by a sequential divider and
-multiplier, since the depth moves slowly, and is refreshed every 16 cycles.
+multiplier, since the depth moves slowly. It is recomputed every 11 cycles
+from a snapshot of the filtered depth taken 11 cycles earlier.
 
 Unit boundaries
 ---------------
@@ -606,7 +608,7 @@ The scheduler's reservation and group-pointer rules have changed since, in
 commits 41abc1d and 165c423, for the starving cases T1 to T3 of the design
 review's third table, the row-pointer rule in 28b26da and 6e954c1 for U1,
 V1 and V2, and the reservation turn in 2ba7f88 for V3 to V5. The first
-added about 650 cells after synthesis (56,254 against 55,607) and raised the starting utilisation from 52.2% to
-52.4%. The RTL of release 1.1 gave 55,220 cells after synthesis and a
+added about 650 cells after synthesis (56,254 against 55,607) and raised the
+starting utilisation from 52.2% to 52.4%. The RTL of release 1.1 gave 55,220 cells after synthesis and a
 starting utilisation of 52.1% (release_5). The outline is now a locked limit
 and stays as it is.
