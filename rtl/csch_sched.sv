@@ -109,16 +109,12 @@ module csch_sched
   end
 
   // GROUP SUMMARIES
-  // While a row holds the bank reservation, its class sees only that row, and
-  // its pointer stays where it was.
   logic [G-1:0] active;
   logic [G-1:0] summary [C];
-  logic [C-1:0] reserve_hit;
-  logic [G-1:0] reserve_onehot;
 
   for (genvar c = 0; c < C; c++) begin : g_summary
     for (genvar g = 0; g < G; g++) begin : g_bit
-      assign summary[c][g] = active[g] & group_onehot[g][c] & (~reserve_hit[c] | reserve_onehot[g]);
+      assign summary[c][g] = active[g] & group_onehot[g][c];
     end
   end
 
@@ -172,12 +168,15 @@ module csch_sched
   logic [INDEX_W-1:0] ready_index;
   logic [INDEX_W-1:0] served_index;
   logic [C-1:0]       served;
+  logic [C-1:0]       reserve_hit;    // class of the reserved row
   logic               pick_go;
   logic               reload;
   logic [5:0]         pick_group;
 
+  // The class of the reserved row is served even with D at 0, so that the
+  // reservation does not wait for a reload behind a heavy class.
   assign class_eligible = class_has_group & class_ready;
-  assign class_credited = class_eligible & (deficit_positive | return_drop | return_done);
+  assign class_credited = class_eligible & (deficit_positive | return_drop | return_done | reserve_hit);
 
   csch_round_robin #(.WIDTH(C)) u_credited_choice (
     .request (class_credited),
@@ -216,19 +215,37 @@ module csch_sched
     end
   end
 
+  // While a row holds the bank reservation, the pointer of its class stays on
+  // that row, so that every pick of the class reads it. The pointer that the
+  // class had is put back when the reservation ends, so that its round robin
+  // over the other rows goes on where it was.
   logic               g1_valid;
   logic [5:0]         g1_row;
   logic [CLASS_W-1:0] g1_class;
   logic               reserve_valid;
   logic [5:0]         reserve_row;
+  logic               reserve_start;
+  logic               reserve_ended;  // the reservation ended at the last edge
+  logic [5:0]         turn_row;
+  logic [C-1:0]       turn_class;
 
-  // group pointers
   for (genvar c = 0; c < C; c++) begin : g_group_pointer
+    logic [5:0] pointer_after;
+    logic [5:0] resume_pointer;
+
+    assign pointer_after = served[c] ? group_index[c] + 6'd1 : group_pointer[c];
+
     always_ff @(posedge clk) begin
       if (rst) begin
         group_pointer[c] <= '0;
-      end else if (served[c] & ~reserve_hit[c]) begin
-        group_pointer[c] <= group_index[c] + 6'd1;
+        resume_pointer   <= '0;
+      end else if (reserve_start & turn_class[c]) begin
+        group_pointer[c] <= turn_row;
+        resume_pointer   <= pointer_after;
+      end else if (reserve_ended & reserve_hit[c]) begin
+        group_pointer[c] <= resume_pointer;
+      end else if (~reserve_hit[c]) begin
+        group_pointer[c] <= pointer_after;
       end
     end
   end
@@ -249,7 +266,7 @@ module csch_sched
     assign reload_value = (weight == 8'd0) ? DEFICIT_W'(1) : DEFICIT_W'(weight);
     assign reload_less  = reload_value - DEFICIT_W'(1);
     assign kept_value   = deficit[c] + DEFICIT_W'(return_drop[c]) + DEFICIT_W'(return_done[c]);
-    assign kept_less    = kept_value - DEFICIT_W'(1);
+    assign kept_less    = kept_value - DEFICIT_W'(kept_value != '0);
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -470,7 +487,7 @@ module csch_sched
 
   assign blocked_first = blocked_found & ((blocked_wrapped == chosen_wrapped) ? (blocked_column < chosen_column) : chosen_wrapped);
   assign held_again    = pointer_held[g1_row] & blocked_first & (blocked_column == row_pointer[g1_row]);
-  assign pointer_hold  = blocked_first;
+  assign pointer_hold  = blocked_first | ~chosen_found;
   assign reserve_wish  = ~reserve_here & ((~chosen_found & blocked_found) | (chosen_found & held_again));
 
   always_ff @(posedge clk) begin
@@ -479,35 +496,36 @@ module csch_sched
       for (int g = 0; g < G; g++) begin
         row_pointer[g] <= '0;
       end
-    end else if (chosen) begin
+    end else if (chosen | (g1_valid & blocked_found)) begin
       pointer_held[g1_row] <= pointer_hold;
       row_pointer[g1_row]  <= pointer_hold ? blocked_column : chosen_column + 6'd1;
-    end else if (g1_valid & blocked_found) begin
-      pointer_held[g1_row] <= 1'b1;
-      row_pointer[g1_row]  <= blocked_column;
     end
   end
 
   // G1 BANK RESERVATION
   // Rows that ask for the reservation take it in turn, each for the column
-  // that holds its pointer, so one row cannot keep it from another. It ends
-  // when its row chooses that column or shows it not eligible. It also ends
-  // when its row is no longer active or has moved to another class, because
-  // no pick reads such a row. A pick that the reserved bank alone empties
-  // keeps its class unit, so the class counters still reload while the
-  // reservation waits for its row. The reservation is also dropped once the
-  // class of the reserved row has been without a token for eight cycles,
-  // longer than a pick takes to return its token, because that class can no
-  // longer read the row.
-  logic [G-1:0]       reserve_wanted;
-  logic [5:0]         reserve_pointer;
-  logic               next_found;
-  logic [5:0]         next_row;
-  logic [C-1:0]       next_class;
-  logic [63:0]        reserve_only;
-  logic               reserve_ready;
-  logic               reserve_end;
-  logic [2:0]         reserve_wait;
+  // that holds its pointer, so one row cannot keep it from another. The next
+  // turn is found a cycle ahead, and a reservation starts only a cycle after
+  // the last one ended, so the turn never sees a request that a start has just
+  // cleared. The reservation ends when its row chooses that column or shows it
+  // not eligible. It also ends when its row is no longer active or is moved to
+  // another class, because no pick reads such a row. A pick that the reserved
+  // bank alone empties keeps its class unit, so the class counters still
+  // reload while the reservation waits for its row. The reservation is also
+  // dropped once the class of the reserved row has been without a token for
+  // eight cycles, longer than a pick takes to return its token, because that
+  // class can no longer read the row.
+  logic [G-1:0] reserve_wanted;
+  logic [5:0]   reserve_pointer;
+  logic         next_found;
+  logic [5:0]   next_row;
+  logic         turn_found;
+  logic [5:0]   turn_column;
+  logic [63:0]  reserve_only;
+  logic         reserve_ready;
+  logic         reserve_end;
+  logic         reserve_stop;
+  logic [2:0]   reserve_wait;
 
   csch_round_robin #(.WIDTH(G)) u_reserve_turn (
     .request (reserve_wanted & active),
@@ -517,21 +535,38 @@ module csch_sched
     .wrapped ()
   );
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      turn_found  <= 1'b0;
+      turn_row    <= '0;
+      turn_column <= '0;
+      turn_class  <= '0;
+    end else begin
+      turn_found  <= next_found;
+      turn_row    <= next_row;
+      turn_column <= row_pointer[next_row];
+      turn_class  <= group_onehot[next_row];
+    end
+  end
+
   for (genvar column = 0; column < 64; column++) begin : g_reserve_only
     assign reserve_only[column] = bank_reserved[column % B] & ~bank_busy[column % B];
   end
 
-  assign next_class    = group_onehot[next_row];
   assign reserve_drop  = g1_valid & ~reserve_here & ~chosen_found & (|(eligible & reserve_only));
   assign reserve_ready = |(reserve_hit & class_ready);
   assign reserve_end   = (chosen_found & (chosen_column == reserve_column)) | ~eligible[reserve_column];
+  assign reserve_start = ~reserve_valid & ~reserve_ended & turn_found;
+  assign reserve_stop  = (g1_valid & reserve_here) ? reserve_end :
+                         (~active[reserve_row] | (class_map_we & (class_map_group == reserve_row)) |
+                          (~reserve_ready & (reserve_wait == 3'd7)));
 
   always_ff @(posedge clk) begin
     if (rst) begin
       reserve_wanted <= '0;
     end else begin
       for (int g = 0; g < G; g++) begin
-        if (!reserve_valid && next_found && (next_row == 6'(g))) begin
+        if (reserve_start && (turn_row == 6'(g))) begin
           reserve_wanted[g] <= 1'b0;
         end else if (g1_valid && (g1_row == 6'(g))) begin
           reserve_wanted[g] <= reserve_wish;
@@ -543,37 +578,34 @@ module csch_sched
   always_ff @(posedge clk) begin
     if (rst) begin
       reserve_valid   <= 1'b0;
+      reserve_ended   <= 1'b0;
       reserve_row     <= '0;
       reserve_column  <= '0;
       reserve_hit     <= '0;
-      reserve_onehot  <= '0;
       reserve_pointer <= '0;
-      reserve_wait    <= '0;
-    end else if (!reserve_valid) begin
-      reserve_wait <= '0;
-      if (next_found) begin
-        reserve_valid   <= 1'b1;
-        reserve_row     <= next_row;
-        reserve_column  <= row_pointer[next_row];
-        reserve_hit     <= next_class;
-        reserve_onehot  <= G'(1) << next_row;
-        reserve_pointer <= next_row + 6'd1;
-      end
-    end else if (g1_valid & reserve_here) begin
-      reserve_wait <= '0;
-      if (reserve_end) begin
-        reserve_valid <= 1'b0;
-        reserve_hit   <= '0;
-      end
-    end else if (!active[reserve_row] || (group_onehot[reserve_row] != reserve_hit)) begin
-      reserve_valid <= 1'b0;
-      reserve_hit   <= '0;
-    end else if (reserve_ready) begin
-      reserve_wait <= '0;
-    end else if (reserve_wait == 3'd7) begin
-      reserve_valid <= 1'b0;
-      reserve_hit   <= '0;
+    end else if (reserve_start) begin
+      reserve_valid   <= 1'b1;
+      reserve_row     <= turn_row;
+      reserve_column  <= turn_column;
+      reserve_hit     <= turn_class;
+      reserve_pointer <= turn_row + 6'd1;
+    end else if (reserve_valid) begin
+      reserve_valid <= ~reserve_stop;
+      reserve_ended <= reserve_stop;
     end else begin
+      reserve_ended <= 1'b0;
+      if (reserve_ended) begin
+        reserve_hit <= '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reserve_wait <= '0;
+    end else if (!reserve_valid || (g1_valid && reserve_here) || reserve_ready) begin
+      reserve_wait <= '0;
+    end else if (reserve_wait != 3'd7) begin
       reserve_wait <= reserve_wait + 3'd1;
     end
   end
