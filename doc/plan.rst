@@ -221,50 +221,71 @@ and one for request traffic. A bank also reports full when its write buffer
 could not take the write of a new grant, and it is masked then too.
 
 A row whose only candidates are all masked by bank would lose its turn each
-time the same bank comes round, and a column can be masked at every read of
-its row while the row still has other choices (V1 and V2 of the design
-review). One bank reservation serves both cases. While it stands, every
-other choice avoids the reserved bank, and the search of the reserved row
-starts at the reserved sender, so that sender is chosen at the first read
-that finds its bank free.
+time the same bank comes round. When the bank mask empties the choice of a
+row, G1 reserves the first of the masked senders (in round-robin order),
+provided no reservation is held. A row that still has a choice takes no
+reservation, since a search that restarted at a reserved sender would keep a
+one-row incast in a few banks. While the reservation stands, every other
+choice avoids that bank. When the reserved sender's row is read, the in-row
+search starts at the reserved sender, so it is chosen at the first read that
+finds its bank free.
 
 Each row has its own round-robin pointer, which moves past the chosen column
 after a pick. When the search passed over an eligible column only because
 its bank was masked, the pointer stays on the first such column instead, and
-a one-bit flag per row marks it as held. A read that the masks empty also
-leaves the pointer on the first column that they blocked. Two rows of one
-class that alternate would otherwise lock into alternate columns: each row's
-pointer lands on the column whose bank the other row took one cycle earlier,
-and half of the senders of both rows are never chosen.
+a one-bit flag per row marks it as held. Two rows of one class that alternate
+would otherwise lock into alternate columns: each row's pointer lands on the
+column whose bank the other row took one cycle earlier, and half of the
+senders of both rows are never chosen.
 
-A row asks for the reservation when a read of it is emptied by the masks or
-when the mask passes over its held column a second time. The request is one
-bit per row, written again at every read of the row. When no reservation
-stands, a round robin over the active rows that ask gives the next one, for
-the column that holds that row's pointer, and moves past it. A row whose
-senders all sit in one bank therefore cannot take the reservation again and
-again while another row waits for it (V4 and V5). While a row holds the
-reservation, the summary of its class shows only that row, so every pick of
-that class reads it, and the group pointer of the class stays where it was.
-Setting the group pointer back to the reserved row instead would restart the
-class's round robin at every reservation, and the rows after the reserved
-ones would never be read. A row that the busy banks or the reservation empty
-is not read again early: its class moves on, and the row waits for its turn
-at the reservation.
+A held column can still be masked at every read of its row, either because
+two rows fall into a pattern in which the bank is free only when the pointer
+has just moved on (V1 of the design review), or because a third row keeps
+the bank busy at every read of the others (V2). When the mask passes over
+the held column a second time, the row therefore takes a one-read
+reservation for that column although it still has a choice, and its class
+sets its group pointer back to the row, so the row is read again at the
+class's next pick. The bank is then closed for about two cycles. The
+reservation is spent at the first read of its row after the bank's last
+pick, and a read before that (one that G0 had already picked, V3) reads the
+row again. If the column is still blocked at the read that spends it (a
+full write buffer), the pointer moves past it. A reservation that lasted
+until the row came round again closed a bank for up to 62 cycles with every
+row of a class active, and holding a column for as long as a full buffer
+blocks it keeps a row on the columns just past it.
 
-The reservation ends when its row chooses the reserved column or a G1 read
-of the row shows it not eligible. It also ends when the row is no longer
-active or has moved to another class, because no pick reads such a row, and
-a reservation left on it would close its bank for good. A pick that the
+A held column that meets a reservation of another row leaves a claim, one
+for the whole block. When the standing reservation ends, the claim becomes
+the next one-read reservation and its class reads its row again. Without it
+a row whose senders are all in one bank takes that bank's reservation again
+each time it ends, and the held column never finds the bank free (V4). A
+claim is dropped when its row picks without a reservation in its way. A row
+whose every read is emptied by other rows' reservations gets no claim, and
+with two classes over two banks such a row can still starve (V5, open).
+
+A class whose row the busy banks empty also sets its group pointer back to
+that row, so its next pick reads the same row again. The group arbiters move on
+with every pick, and a bank takes a choice only every third cycle, so with
+one hot bank the pointers would otherwise fall into step with the bank and
+the rows picked in its busy cycles would never be chosen (two classes of two
+rows each are enough). A row that the reservation empties is left behind,
+so that its class moves on and reaches the reserved row. Setting the pointer
+back there too kept a class on a row that the reservation closed, after one
+read of the reserved row had met a full bank, and no grant was made again.
+
+The reservation ends when the reserved sender is chosen or a G1 read of its
+row shows it not eligible or leaves the row inactive. No pick reads an
+inactive row, so a reservation left on it would close its bank for good. For
+the same reason a claim is dropped at a read that leaves its row inactive,
+also in the cycle in which it would become the reservation. A pick that the
 reserved bank alone empties gives no grant and returns its tokens, but keeps
-its class counter unit. The class counters then still run down and reload,
-so the class of the reserved row is served in turn even when another class
-has only senders in the reserved bank. The reservation also ends when the
-class of the reserved row has held no token for eight cycles. A pick that is
-not made returns its token within six cycles, so by then that class has no
-pick left in the pipeline and cannot read the row until it gets a token
-again. Without that rule a class with no refill would hold the bank closed
-for good. The row still asks, and its turn comes round again.
+its class counter unit. The class counters then still run down and reload, so
+the class of the reserved row is served in turn even when another class has
+only senders in the reserved bank. The reservation also ends when the class of
+the reserved row has held no token for eight cycles. A pick that is not made
+returns its token within six cycles, so by then that class has no pick left in
+the pipeline and cannot read the row until it gets a token again. Without that
+rule a class with no refill would hold the bank closed for good.
 
 Request path
 ------------
@@ -606,9 +627,9 @@ and leaves this RTL as it is.
 
 The scheduler's reservation and group-pointer rules have changed since, in
 commits 41abc1d and 165c423, for the starving cases T1 to T3 of the design
-review's third table, the row-pointer rule in 28b26da and 6e954c1 for U1,
-V1 and V2, and the reservation turn in 2ba7f88 for V3 to V5. The first
-added about 650 cells after synthesis (56,254 against 55,607) and raised the
-starting utilisation from 52.2% to 52.4%. The RTL of release 1.1 gave 55,220 cells after synthesis and a
-starting utilisation of 52.1% (release_5). The outline is now a locked limit
-and stays as it is.
+review's third table, the row-pointer rule in 28b26da and 6e954c1 for U1, V1
+and V2, with the one-read reservation and the claim in 5a3535f for V3 and V4.
+The first added about 650 cells after synthesis (56,254 against 55,607) and
+raised the starting utilisation from 52.2% to 52.4%. The RTL of release 1.1
+gave 55,220 cells after synthesis and a starting utilisation of 52.1%
+(release_5). The outline is now a locked limit and stays as it is.

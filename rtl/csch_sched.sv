@@ -168,15 +168,12 @@ module csch_sched
   logic [INDEX_W-1:0] ready_index;
   logic [INDEX_W-1:0] served_index;
   logic [C-1:0]       served;
-  logic [C-1:0]       reserve_hit;    // class of the reserved row
   logic               pick_go;
   logic               reload;
   logic [5:0]         pick_group;
 
-  // The class of the reserved row is served even with D at 0, so that the
-  // reservation does not wait for a reload behind a heavy class.
   assign class_eligible = class_has_group & class_ready;
-  assign class_credited = class_eligible & (deficit_positive | return_drop | return_done | reserve_hit);
+  assign class_credited = class_eligible & (deficit_positive | return_drop | return_done);
 
   csch_round_robin #(.WIDTH(C)) u_credited_choice (
     .request (class_credited),
@@ -215,37 +212,38 @@ module csch_sched
     end
   end
 
-  // While a row holds the bank reservation, the pointer of its class stays on
-  // that row, so that every pick of the class reads it. The pointer that the
-  // class had is put back when the reservation ends, so that its round robin
-  // over the other rows goes on where it was.
+  // A class whose row the busy banks emptied reads that row again at its next
+  // pick. Otherwise the pointer moves on with every drop, and with one hot
+  // bank the rows that fall on its busy cycles would never be chosen. A row
+  // that the reservation emptied is left behind, so that the class moves on
+  // and reaches the reserved row. A row that takes a one-read reservation, or
+  // reads it while the bank is still busy, is read again as well, and so is a
+  // row whose claim becomes the reservation, so that the bank is closed only
+  // briefly.
   logic               g1_valid;
   logic [5:0]         g1_row;
   logic [CLASS_W-1:0] g1_class;
-  logic               reserve_valid;
-  logic [5:0]         reserve_row;
-  logic               reserve_start;
-  logic               reserve_ended;  // the reservation ended at the last edge
-  logic [5:0]         turn_row;
-  logic [C-1:0]       turn_class;
+  logic               reserve_take;
+  logic               bank_dropped;
+  logic               held_reserve;
+  logic               once_again;
+  logic               claim_valid;
+  logic               claim_take;
+  logic               claim_start;
+  logic [5:0]         claim_row;
+  logic [5:0]         claim_column;
+  logic [CLASS_W-1:0] claim_class;
 
   for (genvar c = 0; c < C; c++) begin : g_group_pointer
-    logic [5:0] pointer_after;
-    logic [5:0] resume_pointer;
-
-    assign pointer_after = served[c] ? group_index[c] + 6'd1 : group_pointer[c];
-
     always_ff @(posedge clk) begin
       if (rst) begin
         group_pointer[c] <= '0;
-        resume_pointer   <= '0;
-      end else if (reserve_start & turn_class[c]) begin
-        group_pointer[c] <= turn_row;
-        resume_pointer   <= pointer_after;
-      end else if (reserve_ended & reserve_hit[c]) begin
-        group_pointer[c] <= resume_pointer;
-      end else if (~reserve_hit[c]) begin
-        group_pointer[c] <= pointer_after;
+      end else if ((bank_dropped | held_reserve | once_again) & (g1_class == CLASS_W'(c))) begin
+        group_pointer[c] <= g1_row;
+      end else if (claim_start & (claim_class == CLASS_W'(c))) begin
+        group_pointer[c] <= claim_row;
+      end else if (served[c]) begin
+        group_pointer[c] <= group_index[c] + 6'd1;
       end
     end
   end
@@ -266,7 +264,7 @@ module csch_sched
     assign reload_value = (weight == 8'd0) ? DEFICIT_W'(1) : DEFICIT_W'(weight);
     assign reload_less  = reload_value - DEFICIT_W'(1);
     assign kept_value   = deficit[c] + DEFICIT_W'(return_drop[c]) + DEFICIT_W'(return_done[c]);
-    assign kept_less    = kept_value - DEFICIT_W'(kept_value != '0);
+    assign kept_less    = kept_value - DEFICIT_W'(1);
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -373,6 +371,9 @@ module csch_sched
 
   // G1 BANK MASK
   // The reserved bank is closed to every choice but the reserved sender.
+  logic        reserve_valid;
+  logic        reserve_once;
+  logic [5:0]  reserve_row;
   logic [5:0]  reserve_column;
   logic        reserve_here;
   logic        reserve_drop;
@@ -476,19 +477,32 @@ module csch_sched
   // ROW POINTER
   // A column passed over only for the bank mask holds the pointer. Moving past
   // it lets two rows that alternate lock onto alternate columns and starve the
-  // rest. A read that the masks empty leaves the pointer on the first column
-  // that they blocked. Another row can keep the bank busy at every read of
-  // this one, so a row whose held column is passed over again, or whose read
-  // is emptied, asks for the reservation of that column.
+  // rest. Another row can also keep the bank busy at every read of this one,
+  // so a held column that the mask passes over a second time takes a one-read
+  // reservation, and its row is read again at the class's next pick. The read
+  // that spends it is the first one of the row after the bank's last pick. If
+  // the column is still blocked then (a full write buffer), the pointer moves
+  // past it, because holding it longer keeps the row on the columns just after
+  // it. A held column that meets another row's reservation leaves a claim,
+  // which becomes the next reservation, because a row whose senders are all in
+  // that bank would otherwise take it again each time it ends.
   logic [G-1:0] pointer_held;
   logic         pointer_hold;
   logic         held_again;
-  logic         reserve_wish;
+  logic         held_elsewhere;
+  logic         once_spent;
+  logic         claim_empty;
 
-  assign blocked_first = blocked_found & ((blocked_wrapped == chosen_wrapped) ? (blocked_column < chosen_column) : chosen_wrapped);
-  assign held_again    = pointer_held[g1_row] & blocked_first & (blocked_column == row_pointer[g1_row]);
-  assign pointer_hold  = blocked_first | ~chosen_found;
-  assign reserve_wish  = ~reserve_here & ((~chosen_found & blocked_found) | (chosen_found & held_again));
+  assign blocked_first  = blocked_found & ((blocked_wrapped == chosen_wrapped) ? (blocked_column < chosen_column) : chosen_wrapped);
+  assign held_again     = pointer_held[g1_row] & blocked_first & (blocked_column == row_pointer[g1_row]);
+  assign held_elsewhere = held_again & reserve_valid & ~reserve_here;
+  assign once_spent     = reserve_here & reserve_once & ~bank_picked[reserve_column[2:0]];
+  assign once_again     = g1_valid & reserve_here & reserve_once & bank_picked[reserve_column[2:0]];
+  assign pointer_hold   = blocked_first & ~(once_spent & (blocked_column == reserve_column));
+  assign held_reserve   = chosen & held_again & ~reserve_valid & ~claim_valid;
+  assign claim_take     = chosen & held_elsewhere & ~claim_valid;
+  assign claim_empty    = g1_valid & (g1_row == claim_row) & row_empty;
+  assign claim_start    = ~reserve_valid & claim_valid & ~claim_empty;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -496,117 +510,88 @@ module csch_sched
       for (int g = 0; g < G; g++) begin
         row_pointer[g] <= '0;
       end
-    end else if (chosen | (g1_valid & blocked_found)) begin
+    end else if (chosen) begin
       pointer_held[g1_row] <= pointer_hold;
       row_pointer[g1_row]  <= pointer_hold ? blocked_column : chosen_column + 6'd1;
     end
   end
 
   // G1 BANK RESERVATION
-  // Rows that ask for the reservation take it in turn, each for the column
-  // that holds its pointer, so one row cannot keep it from another. The next
-  // turn is found a cycle ahead, and a reservation starts only a cycle after
-  // the last one ended, so the turn never sees a request that a start has just
-  // cleared. The reservation ends when its row chooses that column or shows it
-  // not eligible. It also ends when its row is no longer active or is moved to
-  // another class, because no pick reads such a row. A pick that the reserved
-  // bank alone empties keeps its class unit, so the class counters still
-  // reload while the reservation waits for its row. The reservation is also
-  // dropped once the class of the reserved row has been without a token for
-  // eight cycles, longer than a pick takes to return its token, because that
-  // class can no longer read the row.
-  logic [G-1:0] reserve_wanted;
-  logic [5:0]   reserve_pointer;
-  logic         next_found;
-  logic [5:0]   next_row;
-  logic         turn_found;
-  logic [5:0]   turn_column;
-  logic [63:0]  reserve_only;
-  logic         reserve_ready;
-  logic         reserve_end;
-  logic         reserve_stop;
-  logic [2:0]   reserve_wait;
-
-  csch_round_robin #(.WIDTH(G)) u_reserve_turn (
-    .request (reserve_wanted & active),
-    .pointer (reserve_pointer),
-    .found   (next_found),
-    .index   (next_row),
-    .wrapped ()
-  );
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      turn_found  <= 1'b0;
-      turn_row    <= '0;
-      turn_column <= '0;
-      turn_class  <= '0;
-    end else begin
-      turn_found  <= next_found;
-      turn_row    <= next_row;
-      turn_column <= row_pointer[next_row];
-      turn_class  <= group_onehot[next_row];
-    end
-  end
+  // A reservation is taken when the bank mask empties the choice, and ends
+  // when the reserved sender is chosen, or its row shows it not eligible or
+  // becomes inactive, because no pick reads an inactive row. A one-read
+  // reservation ends at the read that spends it in any case.
+  // A pick that the reserved bank alone empties keeps its class unit, so the
+  // class counters still reload while the reservation waits for its row.
+  // The reservation is also dropped once the class of the reserved row has
+  // been without a token for eight cycles, longer than a pick takes to return
+  // its token, because that class can no longer read the row.
+  logic [63:0] reserve_only;
+  logic        reserve_ready;
+  logic [2:0]  reserve_wait;
 
   for (genvar column = 0; column < 64; column++) begin : g_reserve_only
     assign reserve_only[column] = bank_reserved[column % B] & ~bank_busy[column % B];
   end
 
   assign reserve_drop  = g1_valid & ~reserve_here & ~chosen_found & (|(eligible & reserve_only));
-  assign reserve_ready = |(reserve_hit & class_ready);
-  assign reserve_end   = (chosen_found & (chosen_column == reserve_column)) | ~eligible[reserve_column];
-  assign reserve_start = ~reserve_valid & ~reserve_ended & turn_found;
-  assign reserve_stop  = (g1_valid & reserve_here) ? reserve_end :
-                         (~active[reserve_row] | (class_map_we & (class_map_group == reserve_row)) |
-                          (~reserve_ready & (reserve_wait == 3'd7)));
+  assign bank_dropped  = g1_valid & ~chosen_found & blocked_found & ~reserve_drop;
+  assign reserve_take  = (g1_valid & ~chosen_found & blocked_found & ~reserve_valid) | held_reserve;
+  assign reserve_ready = |(group_onehot[reserve_row] & class_ready);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      reserve_wanted <= '0;
-    end else begin
-      for (int g = 0; g < G; g++) begin
-        if (reserve_start && (turn_row == 6'(g))) begin
-          reserve_wanted[g] <= 1'b0;
-        end else if (g1_valid && (g1_row == 6'(g))) begin
-          reserve_wanted[g] <= reserve_wish;
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      reserve_valid   <= 1'b0;
-      reserve_ended   <= 1'b0;
-      reserve_row     <= '0;
-      reserve_column  <= '0;
-      reserve_hit     <= '0;
-      reserve_pointer <= '0;
-    end else if (reserve_start) begin
-      reserve_valid   <= 1'b1;
-      reserve_row     <= turn_row;
-      reserve_column  <= turn_column;
-      reserve_hit     <= turn_class;
-      reserve_pointer <= turn_row + 6'd1;
-    end else if (reserve_valid) begin
-      reserve_valid <= ~reserve_stop;
-      reserve_ended <= reserve_stop;
-    end else begin
-      reserve_ended <= 1'b0;
-      if (reserve_ended) begin
-        reserve_hit <= '0;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
+      reserve_valid  <= 1'b0;
+      reserve_once   <= 1'b0;
+      reserve_row    <= '0;
+      reserve_column <= '0;
+      reserve_wait   <= '0;
+    end else if (!reserve_valid) begin
       reserve_wait <= '0;
-    end else if (!reserve_valid || (g1_valid && reserve_here) || reserve_ready) begin
+      if (claim_start) begin
+        reserve_valid  <= 1'b1;
+        reserve_once   <= 1'b1;
+        reserve_row    <= claim_row;
+        reserve_column <= claim_column;
+      end else if (reserve_take) begin
+        reserve_valid  <= 1'b1;
+        reserve_once   <= held_reserve;
+        reserve_row    <= g1_row;
+        reserve_column <= blocked_column;
+      end
+    end else if (g1_valid & reserve_here) begin
       reserve_wait <= '0;
-    end else if (reserve_wait != 3'd7) begin
+      if ((chosen_found & (chosen_column == reserve_column)) | ~row_bits[reserve_column] | once_spent | row_empty) begin
+        reserve_valid <= 1'b0;
+      end
+    end else if (reserve_ready) begin
+      reserve_wait <= '0;
+    end else if (reserve_wait == 3'd7) begin
+      reserve_valid <= 1'b0;
+    end else begin
       reserve_wait <= reserve_wait + 3'd1;
+    end
+  end
+
+  // G1 RESERVATION CLAIM
+  // A claim is dropped when its row picks without the reservation in its way,
+  // and when a read leaves its row inactive, also in the cycle that the claim
+  // would start.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      claim_valid  <= 1'b0;
+      claim_row    <= '0;
+      claim_column <= '0;
+      claim_class  <= '0;
+    end else if (claim_start) begin
+      claim_valid <= 1'b0;
+    end else if (claim_take) begin
+      claim_valid  <= 1'b1;
+      claim_row    <= g1_row;
+      claim_column <= blocked_column;
+      claim_class  <= g1_class;
+    end else if ((chosen & (g1_row == claim_row) & ~held_elsewhere) | claim_empty) begin
+      claim_valid <= 1'b0;
     end
   end
 
