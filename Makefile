@@ -20,7 +20,7 @@ SCAN_SCRIPTS := $(wildcard flow/scan/*.tcl)
 KLAYOUT_VERSION := $(shell klayout -v 2>/dev/null)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn place cts grt route final views ci-flow ci-function early four-state four-state-negative targets scan-shift signoff test clean-flow FORCE
+.PHONY: synth floorplan pdn place cts grt route final views ci-flow ci-function early four-state four-state-negative targets scan-shift signoff test clean-flow sched-sweep FORCE
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -133,6 +133,15 @@ ci-flow: $(BUILD_DIR)/4_place.odb
 # OWN CHECKS
 # The four-state simulation, and once more on a copy of the grant port whose skid count has lost
 # its reset, which must fail.
+# The scheduler alone against a simple bank model, outside CI and sign-off: random row shapes, full
+# bank groups at one to four credits, and the directed shapes of review cases V5 and W1.
+sched-sweep:
+	status=0; \
+	tests/sched/run.sh $(BUILD_DIR)/sched/random 1 3000 || status=1; \
+	tests/sched/run.sh $(BUILD_DIR)/sched/credits 1 1500 +mode=2 +short_requests=1 +trickle=1 || status=1; \
+	for mode in 4 5 6 7; do tests/sched/run.sh $(BUILD_DIR)/sched/mode$$mode 1 1 +mode=$$mode || status=1; done; \
+	exit $$status
+
 four-state:
 	tclsh tests/four_state/run.tcl $(BUILD_DIR)/four_state
 

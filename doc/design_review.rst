@@ -20,7 +20,9 @@ a directed part in the same way. A fifth review traced the in-row pick after
 the U1 fix by hand and gave V1 and V2. The first fix for them was read by
 one more reviewer before the release run, with a harness of the scheduler
 alone, and gave V3 and V4. Its random shapes over two classes, also in the
-bench now, show V5, which is open (record review_5).
+bench now, show V5, which is open (record review_5). A reservation taken in
+turn by the rows that ask for it (2ba7f88) passed V5, and one more reader
+gave W1 against it, so the rule of 5a3535f was kept (record review_6).
 
 .. list-table::
    :header-rows: 1
@@ -339,6 +341,24 @@ bound of 8 x eligible senders + 1,024, held in cycles.
      - serious
      - Open. Claims for rows that the reservation empties, a timeout on
        one-read reservations and such claims as ordinary reservations each
-       failed more harness shapes.
-     - ``hotspot`` random shape 15 fails on both revisions (listed).
+       failed more harness shapes. The reservation turn of 2ba7f88 passes
+       it and fails W1.
+     - ``hotspot`` random shape 15 and the directed part of a class-1 row in
+       bank 5 (row 16, sender 1077 behind row 30's reservations) fail on
+       both revisions (listed). The scheduler harness (``make sched-sweep``)
+       runs the same shape and 3,000 random shapes.
+   * - W1
+     - Against 2ba7f88: class 0 at weight 255 with row 0 full, classes 1
+       and 2 at weight 1 with senders 64, 128, 192 and 256, all in bank 0.
+       A reservation of a weight-1 row stands until its class's next pick,
+       a round of class 0 later, and row 0's pointer stays on its bank-0
+       column meanwhile. Row 0's senders wait up to 4,335 class-0 grants
+       against a bound of 1,536 (66 on 5a3535f). With every sender eligible
+       and weights 255, 1, 1, 1, 87 class-0 senders pass the bound.
+     - serious
+     - 2ba7f88 was not kept. Serving the reserved class with its counter at
+       0 (cb40a80) passes both shapes but gives that class grants beyond its
+       weight.
+     - Scheduler harness shapes 6 and 7, which pass on the RTL of 5a3535f
+       and on the current RTL.
 

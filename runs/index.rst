@@ -541,6 +541,15 @@ not produce the figure.
      - \-
      - \-
      - 7,770
+   * - :doc:`review_6` (bench parts of the inactive-row reservation and V5, scheduler harness)
+     - 5a3535f before; 2ba7f88, cb40a80 and 2c73189 after
+     - RTL, both revisions; synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
    * - :doc:`eco_mutants_3` (port traces of the five survivors)
      - 6e954c1 with the first version of the new part
      - both revisions, mutant check only; ECO 26 of 30, base 27 of 30
