@@ -190,9 +190,9 @@ record cts_3), in which the clock gates drive their registers directly and
 a buffer beside the clock pin takes the port's load. On extracted wires in
 its release run release_5, the sign-off command's mean clock arrival figures
 were 356, 260 and 205 ps for ``clk_core`` and 140, 98 and 74 ps for
-``clk_csr`` at SS, TT and FF. Release 1.2 (release_6) has the same tree
-scripts on a new placement, and gives 359, 262 and 208 ps for ``clk_core``
-and 140, 98 and 74 ps for ``clk_csr`` at the port registers.
+``clk_csr`` at SS, TT and FF. Release 1.3 (release_7) has the same tree
+scripts on a new placement, and gives 371, 274 and 219 ps for ``clk_core``
+and 153, 107 and 81 ps for ``clk_csr`` at the port registers.
 
 The ECO revision keeps the base revision's clock tree. Its 16 new flops hang
 on existing leaf nets of ``clk_core``.
@@ -245,9 +245,10 @@ and ``grant_ready`` goes only into the skid buffer there.
 Timing, congestion and IR
 -------------------------
 
-The figures below are release 1.2's, from its release run (release_6) on
-extracted wires with 5% OCV. Paths through the macros are estimates, since
-the macros' Liberty is typical only.
+The figures below are release 1.3's, from its release run (release_7) on
+extracted wires with 5% OCV. Hold includes the macros' 10% early derate.
+Paths through the macros are estimates, since the macros' Liberty is typical
+only.
 
 .. list-table::
    :header-rows: 1
@@ -257,32 +258,32 @@ the macros' Liberty is typical only.
      - Hold (ps)
      - Worst setup path
    * - func, SS
-     - +10.1
-     - +24.3
-     - ``g_bank[5]`` read word to ``res_eligible``
+     - +5.6
+     - +2.5
+     - ``g_bank[4]`` queue head to ``res_eligible``
    * - func, TT
-     - +225.3
-     - +18.7
+     - +210.4
+     - +4.5
      - ``grant_ready`` to the skid buffer
    * - func, FF
-     - +288.7
-     - +10.8
+     - +267.5
+     - +0.03
      - ``grant_ready`` to the skid buffer
    * - shift, SS / TT / FF
-     - +5,983 / +6,278 / +6,430
-     - +24.3 / +18.7 / +10.8
-     - ``scan_mode`` to a clock gate of the register block
+     - +6,015 / +6,277 / +6,398
+     - +2.5 / +4.5 / +0.03
+     - ``scan_mode`` to the register block
 
-The worst hold path at FF is ``req_data[3]`` into the request FIFO's write
-data, and at SS ``scan_in[5]`` into bank 4. The detailed router ended with no
-marker after eight iterations and 456,839 um of wire. Static IR drop is
-2.80% on ``VDD`` and 2.37% on ``VSS``, worst at the bitmap register file in
-the north band.
+The worst hold path at every corner is ``scan_in[3]`` into a scan input of
+bank 3. The detailed router ended with no marker and 474,952 um of wire.
+Static IR drop is 2.80% on ``VDD`` and 2.38% on ``VSS``, worst at the bitmap
+register file in the north band.
 
-The ECO revision (release_6) keeps these figures within a picosecond or two:
-setup +10.1 ps at SS, hold +20.1 / +18.1 / +10.1 ps at SS, TT and FF, the
-same IR drop. Its stage added 165 cells, routed 248 nets again in one router
-run, and closed with no marker.
+The ECO revision (release_7) has setup +4.6 ps at SS and hold +4.1 / +4.4 ps
+at SS and TT, and misses hold at FF by 1.5 ps on the same ``scan_in[3]``
+path (listed as open in the sign-off configuration). Its IR drop is
+the same. Its stage added 160 cells, routed 239 nets again in one router run,
+and closed with no marker.
 
 The figures of release 1.0 (signoff_6 and eco_1) follow for comparison.
 The worst hold path at FF is the bitmap register file's write data. Global

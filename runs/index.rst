@@ -568,3 +568,12 @@ not produce the figure.
      - 0
      - 0
      - 8,360
+   * - :doc:`release_7` (release 1.3; base SIGNOFF OPEN on V5; ECO SIGNOFF FAIL on hold at FF, -1.5 ps on one endpoint)
+     - 2c73189
+     - sign-off
+     - +5.6
+     - 0
+     - +0.03 (ECO -1.5)
+     - 0
+     - 0
+     - 8,475
