@@ -133,12 +133,14 @@ ci-flow: $(BUILD_DIR)/4_place.odb
 # OWN CHECKS
 # The four-state simulation, and once more on a copy of the grant port whose skid count has lost
 # its reset, which must fail.
-# The scheduler alone against a simple bank model, outside CI and sign-off: random row shapes, full
-# bank groups at one to four credits, and the directed shapes of review cases V5 and W1.
+# The scheduler alone against a simple bank model, outside CI and sign-off: random row shapes at
+# weights up to 5 and up to 255, full bank groups at one to four credits, and the directed shapes of
+# review cases V5 and W1.
 sched-sweep:
 	status=0; \
 	tests/sched/run.sh $(BUILD_DIR)/sched/random 1 3000 || status=1; \
 	tests/sched/run.sh $(BUILD_DIR)/sched/credits 1 1500 +mode=2 +short_requests=1 +trickle=1 || status=1; \
+	tests/sched/run.sh $(BUILD_DIR)/sched/heavy 1 3000 +heavy=1 || status=1; \
 	for mode in 4 5 6 7; do tests/sched/run.sh $(BUILD_DIR)/sched/mode$$mode 1 1 +mode=$$mode || status=1; done; \
 	exit $$status
 

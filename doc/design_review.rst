@@ -20,9 +20,10 @@ a directed part in the same way. A fifth review traced the in-row pick after
 the U1 fix by hand and gave V1 and V2. The first fix for them was read by
 one more reviewer before the release run, with a harness of the scheduler
 alone, and gave V3 and V4. Its random shapes over two classes, also in the
-bench now, show V5, which is open (record review_5). A reservation taken in
-turn by the rows that ask for it (2ba7f88) passed V5, and one more reader
-gave W1 against it, so the rule of 5a3535f was kept (record review_6).
+bench now, show V5 (record review_5). A reservation taken in turn by the
+rows that ask for it (2ba7f88) passed V5, and one more reader gave W1 against
+it, so the rule of 5a3535f was kept (record review_6). V5 was then fixed in
+the group-pointer rule (record review_7).
 
 .. list-table::
    :header-rows: 1
@@ -339,14 +340,16 @@ bound of 8 x eligible senders + 1,024, held in cycles.
        every read of the class-1 row 19 is dropped by the reservation alone.
        Its four senders are never granted, on 0663841 and 6e954c1 too.
      - serious
-     - Open. Claims for rows that the reservation empties, a timeout on
-       one-read reservations and such claims as ordinary reservations each
-       failed more harness shapes. The reservation turn of 2ba7f88 passes
-       it and fails W1.
+     - A row that a reservation of another class empties is read again at
+       its class's next pick, as a row that the busy banks empty is. A row
+       that a reservation of its own class empties still moves on (T1).
+       Claims for such rows, a timeout on one-read reservations and the
+       reservation turn of 2ba7f88 were tried first (record review_6).
      - ``hotspot`` random shape 15 and the directed part of a class-1 row in
-       bank 5 (row 16, sender 1077 behind row 30's reservations) fail on
-       both revisions (listed). The scheduler harness (``make sched-sweep``)
-       runs the same shape and 3,000 random shapes.
+       bank 5 (row 16, sender 1077 behind row 30's reservations), which
+       failed before on both revisions and pass after. The scheduler
+       harness (``make sched-sweep``) runs the same shape and random
+       shapes at weights up to 5 and up to 255 (record review_7).
    * - W1
      - Against 2ba7f88: class 0 at weight 255 with row 0 full, classes 1
        and 2 at weight 1 with senders 64, 128, 192 and 256, all in bank 0.

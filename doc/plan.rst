@@ -259,19 +259,26 @@ for the whole block. When the standing reservation ends, the claim becomes
 the next one-read reservation and its class reads its row again. Without it
 a row whose senders are all in one bank takes that bank's reservation again
 each time it ends, and the held column never finds the bank free (V4). A
-claim is dropped when its row picks without a reservation in its way. A row
-whose every read is emptied by other rows' reservations gets no claim, and
-with two classes over two banks such a row can still starve (V5, open).
+claim is dropped when its row picks without a reservation in its way.
 
 A class whose row the busy banks empty also sets its group pointer back to
 that row, so its next pick reads the same row again. The group arbiters move on
 with every pick, and a bank takes a choice only every third cycle, so with
 one hot bank the pointers would otherwise fall into step with the bank and
 the rows picked in its busy cycles would never be chosen (two classes of two
-rows each are enough). A row that the reservation empties is left behind,
-so that its class moves on and reaches the reserved row. Setting the pointer
-back there too kept a class on a row that the reservation closed, after one
-read of the reserved row had met a full bank, and no grant was made again.
+rows each are enough). A row that a reservation of its own class empties is
+left behind, so that its class moves on and reaches the reserved row. Setting
+the pointer back there too kept a class on a row that the reservation closed,
+after one read of the reserved row had met a full bank, and no grant was made
+again. A row that a reservation of another class empties is read again at its
+class's next pick. The class of the reserved row reads that row on its own, so
+the reservation ends, and the waiting row is then among the first to read
+with the bank open. A row that moved on could meet a reservation at each of
+its reads: with two classes over two banks, row 30 of class 0 reserved a
+bank-5 column just before each read of row 16 of class 1, whose only sender
+was in bank 5, and that sender was not granted again (V5). The class of the
+reserved row is read from the group-class table, so a ``GROUP_CLASS`` write
+during the reservation applies at once.
 
 The reservation ends when the reserved sender is chosen or a G1 read of its
 row shows it not eligible or leaves the row inactive. No pick reads an

@@ -215,11 +215,13 @@ module csch_sched
   // A class whose row the busy banks emptied reads that row again at its next
   // pick. Otherwise the pointer moves on with every drop, and with one hot
   // bank the rows that fall on its busy cycles would never be chosen. A row
-  // that the reservation emptied is left behind, so that the class moves on
-  // and reaches the reserved row. A row that takes a one-read reservation, or
-  // reads it while the bank is still busy, is read again as well, and so is a
-  // row whose claim becomes the reservation, so that the bank is closed only
-  // briefly.
+  // that the reservation of its own class emptied is left behind, so that the
+  // class moves on and reaches the reserved row. A row that another class's
+  // reservation emptied is read again, because that class serves the
+  // reservation on its own, and moving on could pass the row at each of its
+  // reads. A row that takes a one-read reservation, or reads it while the bank
+  // is still busy, is read again as well, and so is a row whose claim becomes
+  // the reservation, so that the bank is closed only briefly.
   logic               g1_valid;
   logic [5:0]         g1_row;
   logic [CLASS_W-1:0] g1_class;
@@ -227,6 +229,7 @@ module csch_sched
   logic               bank_dropped;
   logic               held_reserve;
   logic               once_again;
+  logic               foreign_drop;
   logic               claim_valid;
   logic               claim_take;
   logic               claim_start;
@@ -238,7 +241,7 @@ module csch_sched
     always_ff @(posedge clk) begin
       if (rst) begin
         group_pointer[c] <= '0;
-      end else if ((bank_dropped | held_reserve | once_again) & (g1_class == CLASS_W'(c))) begin
+      end else if ((bank_dropped | held_reserve | once_again | foreign_drop) & (g1_class == CLASS_W'(c))) begin
         group_pointer[c] <= g1_row;
       end else if (claim_start & (claim_class == CLASS_W'(c))) begin
         group_pointer[c] <= claim_row;
@@ -538,6 +541,7 @@ module csch_sched
   assign bank_dropped  = g1_valid & ~chosen_found & blocked_found & ~reserve_drop;
   assign reserve_take  = (g1_valid & ~chosen_found & blocked_found & ~reserve_valid) | held_reserve;
   assign reserve_ready = |(group_onehot[reserve_row] & class_ready);
+  assign foreign_drop  = reserve_drop & ~group_onehot[reserve_row][g1_class];
 
   always_ff @(posedge clk) begin
     if (rst) begin

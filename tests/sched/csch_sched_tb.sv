@@ -118,8 +118,10 @@ module csch_sched_tb;
     pipe_sender[0] = cap_sender;
     pipe_class[0] = cap_class;
     if (trace && init_done && (cycle >= trace))
-      $display("%0d g1 v%0d row %0d chosen %0d col %0d | res v%0d row %0d col %0d | gp0 %0d gp1 %0d | act %016h",
-        cycle, dut.g1_valid, dut.g1_row, dut.chosen, dut.chosen_column, dut.reserve_valid, dut.reserve_row, dut.reserve_column, dut.group_pointer[0], dut.group_pointer[1], dut.active);
+      $display("%0d g1 v%0d row %0d c%0d chosen %0d col %0d | res v%0d row %0d col %0d once %0d | claim v%0d row %0d col %0d | drop %0d/%0d | gp %0d %0d %0d | rp %0d held %0d",
+        cycle, dut.g1_valid, dut.g1_row, dut.g1_class, dut.chosen, dut.chosen_column, dut.reserve_valid, dut.reserve_row, dut.reserve_column, dut.reserve_once,
+        dut.claim_valid, dut.claim_row, dut.claim_column, dut.reserve_drop, dut.bank_dropped, dut.group_pointer[0], dut.group_pointer[1], dut.group_pointer[2],
+        dut.row_pointer[dut.g1_row], dut.pointer_held[dut.g1_row]);
 
     // request-path updates
     for (int b = 0; b < NUM_BANKS; b++) begin

@@ -15,8 +15,8 @@ verilator --binary -j 4 --top-module csch_sched_tb -Wno-fatal -Wno-lint -Wno-sty
   "$rtl/csch_regfile_64x64.sv" "$rtl/csch_bitmap_queue.sv" "$rtl/csch_sched.sv" \
   "$here/csch_sched_tb.sv" > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; exit 1; }
 
-# One line per seed, PASSED or FAILED, from up to 12 runs at a time
-seq "$first" "$last" | xargs -P 12 -I{} sh -c "'$out/obj/Vcsch_sched_tb' +seed={} $* | grep -E '^(PASSED|FAILED)' || echo 'FAILED seed {}: no result line'" \
+# One line per seed, PASSED or FAILED, from JOBS runs at a time (12 unless set)
+seq "$first" "$last" | xargs -P ${JOBS:-12} -I{} sh -c "'$out/obj/Vcsch_sched_tb' +seed={} $* | grep -E '^(PASSED|FAILED)' || echo 'FAILED seed {}: no result line'" \
   | sort -k3 -n > "$out/results.txt"
 passed=$(grep -c '^PASSED' "$out/results.txt" || true)
 failed=$(grep -c '^FAILED' "$out/results.txt" || true)
