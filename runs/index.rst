@@ -577,3 +577,12 @@ not produce the figure.
      - 0
      - 0
      - 8,475
+   * - :doc:`review_7` (V5: a row emptied by another class's reservation is read again; scheduler harness, bench, coverage and mutants)
+     - 2c73189 before; 97079ab after
+     - RTL, both revisions; synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 6,767 after synthesis
