@@ -134,13 +134,19 @@ ci-flow: $(BUILD_DIR)/4_place.odb
 # The four-state simulation, and once more on a copy of the grant port whose skid count has lost
 # its reset, which must fail.
 # The scheduler alone against a simple bank model, outside CI and sign-off: random row shapes at
-# weights up to 5 and up to 255, full bank groups at one to four credits, and the directed shapes of
-# review cases V5 and W1.
+# weights up to 5 and up to 255, three classes in one bank, full bank groups at one to four credits,
+# the directed shapes of review cases V5 and W1, and the shape files of X2 and X3 with banks full at
+# random or for one cycle at a read of the reserved row.
 sched-sweep:
 	status=0; \
 	tests/sched/run.sh $(BUILD_DIR)/sched/random 1 3000 || status=1; \
 	tests/sched/run.sh $(BUILD_DIR)/sched/credits 1 1500 +mode=2 +short_requests=1 +trickle=1 || status=1; \
 	tests/sched/run.sh $(BUILD_DIR)/sched/heavy 1 3000 +heavy=1 || status=1; \
+	tests/sched/run.sh $(BUILD_DIR)/sched/one_bank 1 800 +mode=1 +classes=3 +full=0 || status=1; \
+	tests/sched/run.sh $(BUILD_DIR)/sched/heavy_bank 1 400 +heavy=1 +mode=2 +classes=3 +full=0 || status=1; \
+	for shape in x2_full_a x2_full_b; do tests/sched/run.sh $(BUILD_DIR)/sched/$$shape 1 12 +mode=8 +shape=tests/cases/sched/$$shape.txt +full=10 || status=1; done; \
+	tests/sched/run.sh $(BUILD_DIR)/sched/x2_pulse 1 1 +mode=8 +shape=tests/cases/sched/x2_pulse.txt +pulses=1 +pulse_after=3000 || status=1; \
+	tests/sched/run.sh $(BUILD_DIR)/sched/x3_pulse 1 1 +mode=8 +shape=tests/cases/sched/x3_pulse.txt +pulses=1 || status=1; \
 	for mode in 4 5 6 7; do tests/sched/run.sh $(BUILD_DIR)/sched/mode$$mode 1 1 +mode=$$mode || status=1; done; \
 	exit $$status
 
@@ -228,7 +234,7 @@ $(ECO_DIR)/6_2_route.odb: $(ECO_DIR)/6_2_route.hash
 	  grep "ECO STAGE AGAIN" $(ECO_DIR)/6_2_route.log | head -1; \
 	  mv $(ECO_DIR)/6_2_route.log $(ECO_DIR)/6_2_route_attempt_$$attempt.log; \
 	done
-	@sed -n '1,8p' $(ECO_DIR)/6_eco.rpt
+	@sed -n '1,11p' $(ECO_DIR)/6_eco.rpt
 
 # Wires of every net compared with the base revision's final layout, by layer
 $(ECO_DIR)/6_eco_wires.rpt: $(ECO_DIR)/6_2_route.odb flow/eco_wires.tcl

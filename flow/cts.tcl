@@ -199,12 +199,8 @@ foreach iterm [$port_net getITerms] {
 $root_inst setLocation [expr {[$port_box xMin] - [$root_master getWidth] / 2}] [[$block getCoreArea] yMin]
 $root_inst setPlacementStatus PLACED
 
-# Each macro gets a clock buffer of its own beside its clock pins. The buffer hangs on the net two
-# levels above the nearest leaf buffer of the tree under the macro's root, above any clock gate,
-# so the macro clocks one buffer ahead of the registers beside it. That covers the 50 ps hold
-# time of its inputs and favours its read paths, the longest in the block. A macro clock pin
-# loads 25 fF, so hung on the tree directly it slowed the branch below it by over 100 ps. Leaf
-# nets are those that drive register or clock-gate clock pins, reached from the root through
+# LEAF BUFFERS
+# Leaf nets are those that drive register or clock-gate clock pins, reached from the root through
 # buffers only (the tree's own and its delay buffers).
 proc ungated_leaf_nets {root} {
   set leaves {}
@@ -239,6 +235,74 @@ proc ungated_leaf_nets {root} {
   return $leaves
 }
 
+# A clock gate's clock pin loads 2.1 fF, over four times a register's, and the builder fills a
+# leaf with up to 20 sinks of either kind. In release_7 the latest register below each of the 17
+# leaves over 8 gates clocked 25 ps after the median on average, against 6 ps below the other
+# leaves, and the balancing below can not pull such a leaf in. A leaf buffer over more than
+# leaf_gate_limit gates is swapped for the largest clock buffer.
+set leaf_gate_limit 8
+set leaf_master [[ord::get_db] findMaster [lindex $clock_buffers end]]
+set upsized_leaves 0
+set leaf_drivers {}
+foreach {net driver} [ungated_leaf_nets $root_net] {
+  set gates 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      incr gates
+    }
+  }
+  set leaf [$driver getInst]
+  set master [$leaf getMaster]
+  if {$gates > $leaf_gate_limit && [string match BUF* [$master getName]] && $master ne $leaf_master} {
+    $leaf swapMaster $leaf_master
+    incr upsized_leaves
+  }
+
+  set upper [[[$leaf findITerm A] getNet] getFirstOutput]
+  if {$upper ne "NULL" && [$upper getInst] ne $root_inst && [$upper getInst] ni $leaf_drivers} {
+    lappend leaf_drivers [$upper getInst]
+  }
+}
+puts "leaf buffers upsized: $upsized_leaves"
+
+# The builder's branch points over the bank row fall on the macros, and its legaliser moves those
+# buffers to a macro edge, far from the leaves in the channels. In release_7 the driver of the
+# leaves of banks 0 and 1 stood at the north-east corner of bank 2, up to 116 um from them, and
+# the latest leaf clocked 155 ps after it with a 200 ps edge at SS. Each buffer that drives leaf
+# buffers is therefore moved onto the load from which its farthest load is nearest, and the long
+# wire moves to the lightly loaded net above it.
+set moved_drivers 0
+foreach buffer $leaf_drivers {
+  set loads {}
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [[$iterm getInst] getLocation]
+    }
+  }
+  set best [$buffer getLocation]
+  set best_reach ""
+  foreach site [concat [list $best] $loads] {
+    set reach 0
+    foreach load $loads {
+      set reach [expr {max($reach, abs([lindex $load 0] - [lindex $site 0]) + abs([lindex $load 1] - [lindex $site 1]))}]
+    }
+    if {$best_reach eq "" || $reach < $best_reach} {
+      set best $site
+      set best_reach $reach
+    }
+  }
+  if {$best ne [$buffer getLocation]} {
+    $buffer setLocation {*}$best
+    incr moved_drivers
+  }
+}
+puts "leaf drivers moved: $moved_drivers of [llength $leaf_drivers]"
+
+# Each macro gets a clock buffer of its own beside its clock pins. The buffer hangs on the net two
+# levels above the nearest leaf buffer of the tree under the macro's root, above any clock gate,
+# so the macro clocks one buffer ahead of the registers beside it. That covers the 50 ps hold
+# time of its inputs and favours its read paths, the longest in the block. A macro clock pin
+# loads 25 fF, so hung on the tree directly it slowed the branch below it by over 100 ps.
 proc iterm_location {iterm} {
   set box [[$iterm getInst] getBBox]
   if {[$iterm getAvgXY] ne "0"} {

@@ -825,20 +825,94 @@ proc scope_slack {eco_nets} {
   return [list $setup $hold]
 }
 
+# Endpoints anywhere in the design under the hold margin at either corner, with the test inputs
+# free as the repairs treat them and in the functional view. Each maps to its worst slack and the
+# net into it.
+proc hold_endpoints {margin} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  foreach view {free functional} {
+    if {$view eq "free"} {
+      unset_case_analysis [get_ports {scan_en scan_mode}]
+    }
+    foreach corner {slow fast} {
+      foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $margin -group_path_count 100000] {
+        set pin [get_property $path endpoint]
+        set name [get_full_name $pin]
+        set slack [get_property $path slack]
+        if {[dict exists $found $name] && [lindex [dict get $found $name] 0] <= $slack} {
+          continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        set net [expr {$iterm ne "NULL" ? [$iterm getNet] : [[$block findBTerm $name] getNet]}]
+        dict set found $name [list $slack [$net getName]]
+      }
+    }
+    if {$view eq "free"} {
+      set_case_analysis 0 [get_ports {scan_en scan_mode}]
+    }
+  }
+  return $found
+}
+
+proc report_hold_endpoints {title endpoints} {
+  set failing 0
+  dict for {name figures} $endpoints {
+    incr failing [expr {[lindex $figures 0] < 0.0}]
+  }
+  puts "$title: [dict size $endpoints] endpoints under the hold margin, $failing failing"
+  dict for {name figures} $endpoints {
+    puts [format "  %-60s %6.2f ps" $name [lindex $figures 0]]
+  }
+}
+
+# Worst hold slack of the design in the functional view and with the test inputs free, at the slow
+# and the fast corner
+proc design_hold {} {
+  set figures {}
+  foreach view {functional free} {
+    if {$view eq "free"} {
+      unset_case_analysis [get_ports {scan_en scan_mode}]
+    }
+    foreach corner {slow fast} {
+      lappend figures [worst_slack -corner $corner -min]
+    }
+    if {$view eq "free"} {
+      set_case_analysis 0 [get_ports {scan_en scan_mode}]
+    }
+  }
+  return $figures
+}
+
 extract_routed
 lassign [scope_slack [dict keys $eco_nets]] setup_slack hold_slack
 puts [format "ECO nets on extracted wires: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
 
+# A reroute beside a base path can take its hold below zero with no ECO net on it. In release_7,
+# scan_in[3] to g_bank[3].u_bank.buffer_data[140]_reg/SI went from +0.03 ps to -1.45 ps at FF in
+# sign-off. This session read -0.01 ps on the same wires, since sign-off picked another reference
+# register, so endpoints are taken below the repair's own margin rather than below zero.
+set design_hold_before [design_hold]
+puts [format "design hold on extracted wires: %.1f ps slow, %.1f ps fast, test inputs free %.1f ps slow, %.1f ps fast" {*}$design_hold_before]
+set repaired_endpoints [hold_endpoints $hold_margin]
+report_hold_endpoints "design on extracted wires" $repaired_endpoints
+
 # REPAIR ON EXTRACTED WIRES
-# Only when the ECO's own paths fail. Repair may then size and buffer only on the ECO's nets (the
-# arbiters' nets, their port nets and the new scan links) and the cells on them, never a clock cell
-# or a macro, so everything else is dont_touch while it runs. It stays in the router's session, so
-# that the router takes only the nets that it changed, and the result is extracted again. As at
-# the global route, the test inputs are free for hold, which covers the new scan links.
-if {$setup_slack < 0.0 || $hold_slack < 0.0} {
+# When the ECO's own paths fail, or any endpoint is under the hold margin. Repair may then size and
+# buffer only on the ECO's nets (the arbiters' nets, their port nets and the new scan links), the
+# nets into those endpoints and the cells on them, never a clock cell or a macro, so everything else
+# is dont_touch while it runs. It stays in the router's session, so that the router takes only the
+# nets that it changed, and the result is extracted again. As at the global route, the test inputs
+# are free for hold, which covers the new scan links.
+set endpoint_nets {}
+dict for {name figures} $repaired_endpoints {
+  lappend endpoint_nets [lindex $figures 1]
+}
+set design_hold_after $design_hold_before
+if {$setup_slack < 0.0 || $hold_slack < 0.0 || [llength $endpoint_nets]} {
   set scope_nets [dict create]
   set scope_cells [dict create]
-  foreach name [dict keys $eco_nets] {
+  foreach name [concat [dict keys $eco_nets] $endpoint_nets] {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
       dict set scope_nets $name 1
@@ -874,7 +948,11 @@ if {$setup_slack < 0.0 || $hold_slack < 0.0} {
   # Buffering and cloning build their trees from this session's global routes, which after the
   # detailed route need not reach every pin of a net (RSZ-0074, a route to 1 of 35 loads, stopped
   # the first full run of this stage), so setup is repaired by sizing and threshold swaps only.
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning -verbose
+  # It runs only when the ECO's own paths fail setup, since the hold scope holds base flops and
+  # drivers that sizing would otherwise change.
+  if {$setup_slack < 0.0} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning -verbose
+  }
   unset_case_analysis [get_ports {scan_en scan_mode}]
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $hold_margin -verbose
@@ -909,6 +987,9 @@ if {$setup_slack < 0.0 || $hold_slack < 0.0} {
   extract_routed
   lassign [scope_slack [dict keys $eco_nets]] setup_slack hold_slack
   puts [format "ECO nets after repair: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
+  set design_hold_after [design_hold]
+  puts [format "design hold after repair: %.1f ps slow, %.1f ps fast, test inputs free %.1f ps slow, %.1f ps fast" {*}$design_hold_after]
+  report_hold_endpoints "design after repair" [hold_endpoints $hold_margin]
 }
 
 # FILL
@@ -968,6 +1049,9 @@ puts $report [format "largest_move_um  %.3f" [ord::dbu_to_microns $largest_move]
 puts $report [format "total_move_um    %.3f" [ord::dbu_to_microns $total_move]]
 puts $report [format "nets_rerouted    %d" [llength $rerouted_nets]]
 puts $report [format "added_and_moved  %d of 400" $count]
+puts $report [format "hold_endpoints   %d under %g ps repaired" [dict size $repaired_endpoints] $hold_margin]
+puts $report [format "hold_before_ps   %.1f slow, %.1f fast, test inputs free %.1f slow, %.1f fast" {*}$design_hold_before]
+puts $report [format "hold_after_ps    %.1f slow, %.1f fast, test inputs free %.1f slow, %.1f fast" {*}$design_hold_after]
 puts $report ""
 foreach {title names} [list added $added removed $removed resized $resized moved $moved "nets rerouted" $rerouted_nets] {
   puts $report "$title:"

@@ -51,10 +51,40 @@ repair_timing -setup -setup_margin $setup_margin_before_route -repair_tns 100 -v
 # Hold is repaired with the test inputs free, as after the clock tree.
 unset_case_analysis [get_ports {scan_en scan_mode}]
 unset_dont_use $hold_cells
+
+# INPUT PORT HOLD MARGIN
+# An input path starts at the reference register that the SDC picks, and its data is a port buffer
+# and one wire, which the estimate makes longer than the router does. From this estimate to the
+# extracted wires of release_7, input paths lost up to 23 ps at FF (scan_in[4]), against the 16 ps
+# that hold_margin_before_route allows for, and scan_in[3] to g_bank[3].u_bank.buffer_data[140]_reg/SI
+# went from +21.0 ps to +0.2 ps. Input ports therefore keep input_hold_margin more during this
+# repair, as a negative minimum input delay against the same reference. It is set back to the
+# SDC's 0 after the repair. scan_en and scan_mode are left out, since every sign-off mode holds them
+# constant and they reach every scan flop.
+set input_hold_margin 10
+set input_ports [dict create]
+foreach port [all_inputs -no_clocks] {
+  if {[get_full_name $port] in {scan_en scan_mode}} {
+    continue
+  }
+  set paths [find_timing_paths -from $port -path_delay min]
+  if {[llength $paths]} {
+    dict lappend input_ports [get_name [get_property [lindex $paths 0] startpoint_clock]] $port
+  }
+}
+set references [dict create]
+dict for {clock ports} $input_ports {
+  dict set references $clock [at_mean_arrival $clock]
+  set_input_delay {*}[dict get $references $clock] -min -$input_hold_margin $ports
+}
+
 # In signoff_4 the 5,462 hold buffers and their legalisation took setup from +20.1 ps to +1.4 ps
 # on the estimate, and the extracted wires then gave -9.5 ps, so the hold repair keeps the flow's
 # setup margin.
 repair_timing -hold -hold_margin $hold_margin_before_route -setup_margin $setup_margin -verbose
+dict for {clock ports} $input_ports {
+  set_input_delay {*}[dict get $references $clock] -min 0 $ports
+}
 set_dont_use $hold_cells
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 

@@ -586,3 +586,21 @@ not produce the figure.
      - \-
      - \-
      - 6,767 after synthesis
+   * - :doc:`grt_hold_1` (input-port hold margin at global route on release_7's tree; base not routed)
+     - dbc2b37 + input margin
+     - global route
+     - +14.4
+     - 0
+     - +18.8
+     - 0
+     - \-
+     - 8,476
+   * - :doc:`eco_route_4` (ECO stage with hold repair of every endpoint, on release_7's base; timing checks only)
+     - dbc2b37 + endpoint hold repair
+     - ECO sign-off, timing
+     - +4.6
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 8,491

@@ -55,6 +55,7 @@ module csch_sched_tb;
   longint grants [4096];
   longint class_grants [C];
   int     class_members [C];
+  int     class_senders [C][$];
   longint cycle = 0;
   longint last_grant_cycle = 0;
   int     upd_q [NUM_BANKS][$];
@@ -69,6 +70,12 @@ module csch_sched_tb;
   longint worst_gap = 0;
   int     worst_sender = -1;
   longint bound [C];
+  longint class_wait [C];     // grants of the block since the class's last grant
+  longint class_bound;
+  longint worst_class_wait = 0;
+  int     worst_class = -1;
+  int     pulses = 0;
+  longint pulse_after = 0;
 
   always #5 clk = ~clk;
 
@@ -83,6 +90,17 @@ module csch_sched_tb;
     cap_sender = cmd_sender;
     cap_class = cmd_class;
     cap_taken = upd_valid & upd_ready;
+  end
+
+  // A full pulse marks the reserved bank full for one cycle at a read of the
+  // reserved row that has another candidate, the case of review X2.
+  always @(negedge clk) begin
+    #1;
+    if (pulses > 0 && cycle >= pulse_after && init_done && enable && dut.g1_valid && dut.reserve_here && !dut.reserve_once
+        && |(dut.eligible & ~(64'd1 << dut.reserve_column))) begin
+      bank_full[dut.reserve_column % 8] = 1'b1;
+      pulses--;
+    end
   end
 
   always @(negedge clk) begin
@@ -102,6 +120,8 @@ module csch_sched_tb;
         res_made[b] <= 1;
         grants[s]++;
         class_grants[pipe_class[2]]++;
+        for (int c = 0; c < C; c++) class_wait[c]++;
+        class_wait[pipe_class[2]] = 0;
         last_grant_cycle = cycle;
         last_ref[s] = class_grants[pipe_class[2]];
         last_cycle[s] = cycle;
@@ -161,6 +181,19 @@ module csch_sched_tb;
             $display("FAIL cycle %0d: sender %0d class %0d not granted over %0d class grants (bound %0d)", cycle, s, sender_class[s], gap, bound[sender_class[s]]);
             fail = 1;
           end
+        end
+      end
+      for (int c = 0; c < C; c++) begin
+        automatic bit waiting = 0;
+        foreach (class_senders[c][i]) if (outstanding[class_senders[c][i]] > 0) waiting = 1;
+        if (!waiting) class_wait[c] = 0;
+        if (class_wait[c] > worst_class_wait) begin
+          worst_class_wait = class_wait[c];
+          worst_class = c;
+        end
+        if (class_wait[c] > class_bound && !fail) begin
+          $display("FAIL cycle %0d: class %0d not granted over %0d grants of the block (bound %0d)", cycle, c, class_wait[c], class_bound);
+          fail = 1;
         end
       end
       if (cycle - last_grant_cycle > 3000 && !fail) begin
@@ -291,6 +324,35 @@ module csch_sched_tb;
         group_class[g] = g % 4;
       end
       for (int s = 0; s < 4096; s++) senders.push_back(s);
+    end else if (mode == 8) begin
+      // shape file, lines "w CLASS WEIGHT" and "r ROW CLASS COLUMN ... -1"
+      automatic string path;
+      automatic string kind;
+      automatic int fd, code, first, second, column;
+      trickle = 0; short_requests = 0; ready_pct = 100; classes = 1;
+      for (int c = 0; c < C; c++) weights[c] = 8'd1;
+      void'($value$plusargs("shape=%s", path));
+      fd = $fopen(path, "r");
+      if (fd == 0) $fatal(1, "no shape file %s", path);
+      while ($fscanf(fd, "%s", kind) == 1) begin
+        if (kind == "w") begin
+          code = $fscanf(fd, "%d %d", first, second);
+          weights[first] = 8'(second);
+        end else if (kind == "r") begin
+          code = $fscanf(fd, "%d %d", first, second);
+          rows.push_back(first);
+          group_class[first] = second;
+          if (second + 1 > classes) classes = second + 1;
+          forever begin
+            code = $fscanf(fd, "%d", column);
+            if (column < 0) break;
+            senders.push_back(64 * first + column);
+          end
+        end
+      end
+      $fclose(fd);
+      full_pct = 0;
+      void'($value$plusargs("full=%d", full_pct));
     end else begin
       // a few rows of random density
       row_count = $urandom_range(6, 2);
@@ -317,6 +379,12 @@ module csch_sched_tb;
     end
     for (int c = 0; c < C; c++)
       bound[c] = 8 * class_members[c] + 1024;
+    class_bound = 1024;
+    for (int c = 0; c < classes; c++)
+      class_bound += (weights[c] == 0) ? 1 : weights[c];
+    foreach (senders[i]) class_senders[sender_class[senders[i]]].push_back(senders[i]);
+    void'($value$plusargs("pulses=%d", pulses));
+    void'($value$plusargs("pulse_after=%d", pulse_after));
     $display("seed %0d mode %0d classes %0d trickle %0d short_requests %0d full %0d ready %0d weights %0d %0d %0d senders %0d", seed, mode, classes, trickle, short_requests, full_pct, ready_pct, weights[0], weights[1], weights[2], senders.size());
     foreach (rows[i]) begin
       automatic string line = $sformatf("  row %0d class %0d:", rows[i], group_class[rows[i]]);
@@ -359,7 +427,8 @@ module csch_sched_tb;
         fail = 1;
       end
     end
-    $display("%s seed %0d cycles %0d worst gap %0d class grants (sender %0d) grants c0 %0d c1 %0d c2 %0d", fail ? "FAILED" : "PASSED", seed, cycle, worst_gap, worst_sender, class_grants[0], class_grants[1], class_grants[2]);
+    $display("%s seed %0d cycles %0d worst gap %0d class grants (sender %0d) worst class wait %0d grants (class %0d) grants c0 %0d c1 %0d c2 %0d c3 %0d",
+      fail ? "FAILED" : "PASSED", seed, cycle, worst_gap, worst_sender, worst_class_wait, worst_class, class_grants[0], class_grants[1], class_grants[2], class_grants[3]);
     $finish;
   end
 endmodule

@@ -6,7 +6,7 @@ first=$2
 last=$3
 shift 3
 here=$(cd "$(dirname "$0")" && pwd)
-rtl=$here/../../rtl
+rtl=${RTL:-$here/../../rtl}
 mkdir -p "$out"
 
 verilator --binary -j 4 --top-module csch_sched_tb -Wno-fatal -Wno-lint -Wno-style --Mdir "$out/obj" \
