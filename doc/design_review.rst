@@ -23,7 +23,9 @@ alone, and gave V3 and V4. Its random shapes over two classes, also in the
 bench now, show V5 (record review_5). A reservation taken in turn by the
 rows that ask for it (2ba7f88) passed V5, and one more reader gave W1 against
 it, so the rule of 5a3535f was kept (record review_6). V5 was then fixed in
-the group-pointer rule (record review_7).
+the group-pointer rule (record review_7), and one more reader, with a
+harness of the same kind, gave X1 to X3 against that RTL. X1 and X2 also
+fail on 2c73189 and are open.
 
 .. list-table::
    :header-rows: 1
@@ -365,3 +367,52 @@ bound of 8 x eligible senders + 1,024, held in cycles.
      - Scheduler harness shapes 6 and 7, which pass on the RTL of 5a3535f
        and on the current RTL.
 
+   * - X1
+     - Three classes at weight 1, all 32 senders in bank 5, class 0 with
+       only row 34 (harness random seed 385). Each round the counters
+       reload, class 0 is served first, and its one read falls while a
+       class-1 row holds the bank-5 reservation. The drop keeps the class
+       unit, so class 0 makes 1 grant in 60,000 cycles against 8,580 and
+       8,576 for classes 1 and 2. Also seeds 23, 255, 290 and 347, seed 713
+       of three classes in bank 0, and heavy-weight seeds 41 and 330 (330
+       only on 97079ab). The per-sender bound counts grants of the sender's
+       own class, so it does not see a class that makes none, and the weight
+       ratio of the interface note leaves out windows with such drops.
+     - serious
+     - Open. Returning the unit at a class's first reservation drop after
+       each reload splits seeds 385 and 713 evenly, but with the X2 change
+       it synthesises to a starting utilisation of 52.54%, over the fixed
+       outline's 52.5% (record review_8).
+     - Scheduler harness: a class must be granted within W + 1,024 grants
+       of the block (W the sum of the weights), in the random shapes and in
+       800 shapes of three classes in one bank. Fails on the release RTL
+       (listed), passes with the candidate.
+   * - X2
+     - A read of the reserved row meets its reserved bank full for one
+       cycle and chooses another column. The reservation stands and the
+       class moves on to its other rows, so it ends only when that class
+       comes round to the row again. With class 1 over 40 rows, one such
+       cycle left a reservation standing for 10,241 cycles and sender 176
+       waited 5,150 class-0 grants against a bound of 1,544. With banks
+       full at random in 10% of cycles, 8 to 11 of 12 seeds of two such
+       shapes exceed the bound (worst 4,092 against 1,144).
+     - serious
+     - Open. Reading the reserved row again when its read chose another
+       column passes these shapes, but one reservation still lasted 12,801
+       cycles with the full cycle timed at every read, and it is part of
+       the candidate that misses the outline (record review_8).
+     - Scheduler harness: the two shapes at 10% random full banks, 12
+       seeds each, and one full cycle at a read of the reserved row. Fail
+       on the release RTL (listed), pass with the candidate.
+   * - X3
+     - Made worse by the V5 repair: a class picked in back-to-back cycles
+       whose row is held by another class's reservation alternates between
+       that row and the next, so its other rows are not read while the
+       reservation stands (with one full cycle, sender 206 waited 4,513
+       class grants against 1,424). In sparse shapes the rate also falls:
+       random seed 5 of three classes from 0.996 to 0.872 grants per
+       cycle, heavy-weight seed 146 from 0.988 to 0.912.
+     - moderate
+     - Open. The candidate of X1 and X2 brings seed 5 back to 0.909.
+     - Scheduler harness: the shape with one full cycle. Fails on the
+       release RTL (listed), passes with the candidate.

@@ -604,3 +604,21 @@ not produce the figure.
      - 0
      - 0
      - 8,491
+   * - :doc:`cts_4` (leaf drivers moved onto their loads, leaves over eight gates upsized; release_7's placement)
+     - 2c73189 + the tree change
+     - clock tree
+     - +8.9
+     - 0
+     - +6.9
+     - \-
+     - \-
+     - \-
+   * - :doc:`review_8` (cases X1 to X3; candidate fix passes the harness, misses the outline by 17 um2)
+     - 97079ab; candidate not committed
+     - RTL harness; synthesis and floorplan
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 6,854 after synthesis (candidate)
