@@ -190,9 +190,9 @@ record cts_3), in which the clock gates drive their registers directly and
 a buffer beside the clock pin takes the port's load. On extracted wires in
 its release run release_5, the sign-off command's mean clock arrival figures
 were 356, 260 and 205 ps for ``clk_core`` and 140, 98 and 74 ps for
-``clk_csr`` at SS, TT and FF. Release 1.3 (release_7) has the same tree
-scripts on a new placement, and gives 371, 274 and 219 ps for ``clk_core``
-and 153, 107 and 81 ps for ``clk_csr`` at the port registers.
+``clk_csr`` at SS, TT and FF. Release 1.4 (release_8) adds the changes of
+run record cts_4 to that tree and gives 356, 263 and 210 ps for ``clk_core``
+and 138, 96 and 73 ps for ``clk_csr``.
 
 The ECO revision keeps the base revision's clock tree. Its 16 new flops hang
 on existing leaf nets of ``clk_core``.
@@ -245,7 +245,7 @@ and ``grant_ready`` goes only into the skid buffer there.
 Timing, congestion and IR
 -------------------------
 
-The figures below are release 1.3's, from its release run (release_7) on
+The figures below are release 1.4's, from its release run (release_8) on
 extracted wires with 5% OCV. Hold includes the macros' 10% early derate.
 Paths through the macros are estimates, since the macros' Liberty is typical
 only.
@@ -258,32 +258,33 @@ only.
      - Hold (ps)
      - Worst setup path
    * - func, SS
-     - +5.6
-     - +2.5
-     - ``g_bank[4]`` queue head to ``res_eligible``
+     - +15.4
+     - +22.7
+     - ``g_bank[6]`` queue head to ``rel_amount``
    * - func, TT
-     - +210.4
-     - +4.5
+     - +220.8
+     - +19.7
      - ``grant_ready`` to the skid buffer
    * - func, FF
-     - +267.5
-     - +0.03
+     - +278.6
+     - +11.0
      - ``grant_ready`` to the skid buffer
    * - shift, SS / TT / FF
-     - +6,015 / +6,277 / +6,398
-     - +2.5 / +4.5 / +0.03
-     - ``scan_mode`` to the register block
+     - +5,999 / +6,263 / +6,408
+     - +22.7 / +19.7 / +11.0
+     - ``scan_mode`` to a group-class clock gate
 
-The worst hold path at every corner is ``scan_in[3]`` into a scan input of
-bank 3. The detailed router ended with no marker and 474,952 um of wire.
-Static IR drop is 2.80% on ``VDD`` and 2.38% on ``VSS``, worst at the bitmap
-register file in the north band.
+The worst hold path at FF is between two result registers of bank 2. The
+detailed router ended with no marker and 457,210 um of wire, after the route
+stage's repair on extracted wires (setup -16.5 ps before it) had sized one
+cell and added one buffer and three hold buffers. Static IR drop is 2.81% on
+``VDD`` and 2.38% on ``VSS``, worst at the bitmap register file in the north
+band.
 
-The ECO revision (release_7) has setup +4.6 ps at SS and hold +4.1 / +4.4 ps
-at SS and TT, and misses hold at FF by 1.5 ps on the same ``scan_in[3]``
-path (listed as open in the sign-off configuration). Its IR drop is
-the same. Its stage added 160 cells, routed 239 nets again in one router run,
-and closed with no marker.
+The ECO revision (release_8) has setup +8.0 ps at SS on the same bank 6 path
+and hold +23.6 / +20.2 / +10.8 ps at SS, TT and FF. Its IR drop is the same.
+Its stage added 160 cells and moved none, routed 243 nets again in one router
+run, and closed with no marker.
 
 The figures of release 1.0 (signoff_6 and eco_1) follow for comparison.
 The worst hold path at FF is the bitmap register file's write data. Global

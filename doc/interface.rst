@@ -263,7 +263,10 @@ which keeps it.
 
 Over a window in which two classes stay ready and no pick is emptied by the
 reservation alone, their grant counts stand in the ratio of their weights,
-within one weight on each side.
+within one weight on each side. A class that keeps an eligible sender and
+tokens is granted before the block has made W + 1,024 further grants, where W
+is the sum of the weights of the classes. The block misses this rule when
+its picks keep meeting another class's bank reservation (design review X1).
 
 Pacing
 ~~~~~~

@@ -525,6 +525,13 @@ the ungated registers, with the gates driving their registers directly.
   chain of them. A late gate is moved by its leaf buffer, which is hung
   higher up its branch on a driver within 60 um, so that no upper net
   collects many gate pins.
+- Before the macro buffers, each buffer that drives leaf buffers is moved
+  onto the load from which its farthest load is nearest. The builder's
+  branch points over the bank row fall on the macros, and its legaliser had
+  put the driver of the leaves of banks 0 and 1 at a corner of bank 2, up to
+  116 um from them (cts_4). A leaf buffer over more than eight clock gates
+  becomes a BUFx12, since a gate's clock pin loads 2.1 fF, over four times a
+  register's.
 - Each scan chain visits the flops of one clock gate in a row, so most
   shift paths join flops of one branch of the tree. The links between
   branches carry the skew and get the hold buffers.
@@ -564,7 +571,8 @@ Budgets
   the period) over the registers at both corners, the same window that
   sign-off holds the port registers to. The target check measures both.
 
-  Four attempts at the tree have missed both budgets at SS. The table gives
+  Four attempts at the tree missed both budgets at SS, and the fifth meets
+  the skew budget at both corners. The table gives
   the best figures of each, from the target check at SS over all
   ``clk_core`` registers. Extracted wires give more skew than placement
   parasitics (release_3), so the figures are extracted wherever the attempt
@@ -596,12 +604,21 @@ Budgets
        - 381.3 (release_3)
        - 422.0 (release_5)
        - 62.3 (release_4)
+     * - Leaf drivers on their loads, leaves over eight gates upsized
+         (cts_4), the tree of release 1.4
+       - 382.1 (release_8)
+       - 414.1 (release_8)
+       - 59.0 (release_8)
 
-  The fourth tree ships. In release_3 its gates were cloned by size alone,
-  and from release_4 on also by the spread of their registers. The latest
-  measurement of it is release 1.1's (release_5), with a mean insertion of
-  382.0 ps, a largest insertion of 422.0 ps and 78.7 ps of skew at SS. The
-  mean is within the 400 ps, but the latest registers are not. The tree
+  The fifth tree ships, with 45.1 ps of skew at FF and 25.7 ps at the port
+  registers by the sign-off command (release_8). It is the fourth tree with
+  the two changes of cts_4. The mean insertion is within the 400 ps, but the
+  latest registers are not.
+
+  In release_3 the fourth tree's gates were cloned by size alone, and from
+  release_4 on also by the spread of their registers. The latest measurement
+  of it alone was release 1.1's (release_5), with a mean insertion of 382.0
+  ps, a largest insertion of 422.0 ps and 78.7 ps of skew at SS. That tree
   meets the skew budget at FF (51.5 ps) and at the 134 port registers, where
   the requirements fix the skew. There it is 35.4 ps by the target check and
   24.4 ps by the sign-off command, which measures from the mean arrival
@@ -635,7 +652,9 @@ and leaves this RTL as it is.
 The scheduler's reservation and group-pointer rules have changed since, in
 commits 41abc1d and 165c423, for the starving cases T1 to T3 of the design
 review's third table, the row-pointer rule in 28b26da and 6e954c1 for U1, V1
-and V2, with the one-read reservation and the claim in 5a3535f for V3 and V4.
+and V2, with the one-read reservation and the claim in 5a3535f for V3 and V4,
+the end of a reservation at a read that leaves its row inactive in 2c73189,
+and the group-pointer rule for V5 in 97079ab.
 The first added about 650 cells after synthesis (56,254 against 55,607) and
 raised the starting utilisation from 52.2% to 52.4%. The RTL of release 1.1
 gave 55,220 cells after synthesis and a starting utilisation of 52.1%

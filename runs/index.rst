@@ -622,3 +622,12 @@ not produce the figure.
      - \-
      - \-
      - 6,854 after synthesis (candidate)
+   * - :doc:`release_8` (release 1.4; base and ECO SIGNOFF PASS; target check misses the plan's insertion budget, 414.1 ps)
+     - 0da7b7f
+     - sign-off
+     - +15.4 (ECO +8.0)
+     - 0
+     - +11.0 (ECO +10.8)
+     - 0
+     - 0
+     - 8,358

@@ -9,78 +9,66 @@ per-class group summaries and weighted round robin, paces grants through token
 buckets into a 128x64 output queue, and limits the credit in flight from the
 receive-buffer depth. The flat block `csch` has eleven SRAM macros.
 
-![csch floorplan: macros, cells by unit, keep-out, pins and M5 to M7 wires](runs/release_7/floorplan.png)
+![csch floorplan: macros, cells by unit, keep-out, pins and M5 to M7 wires](runs/release_8/floorplan.png)
 
-The picture is the final layout of commit 2c73189 (release_7), drawn by
-`flow/floorplan_picture.tcl`, which `make signoff` also runs on the final
-database.
+The picture is the final layout of release 1.4 (run record `release_8`),
+drawn by `flow/floorplan_picture.tcl`, which `make signoff` also runs on the
+final database.
 
-Release 1.3 is commit 2c73189. Its release run (run record `release_7`),
-one `make signoff` from a clean checkout in 2 h 37 min, rebuilt both
-revisions and gave every figure below. **The design is not signed off.**
+Release 1.4 is the RTL and scripts of commit 0da7b7f, which later commits
+leave as they are. Its release run (`release_8`), one `make signoff` over the
+synthesis and placement of the same inputs, rebuilt both revisions from the
+clock tree on and gave every figure below.
 
-- Both revisions fail the `hotspot` run of the bench on design review case
-  V5: a class-1 row whose reads other rows' bank reservations empty is not
-  granted within the interface's bound (sender 1077 over 1,049 class-1
-  grants against 1,048 in a directed part, and the class-1 row 19 of random
-  shape 15). Coverage, mutants and the hotspot run's gate simulation, which
-  need that run to pass, are not measured. These are listed in
-  `signoff/pending` for both revisions, so the command reports them as
-  open.
-- Every other check of the command passes on the base revision, timing,
-  layout, DRC, LVS, equivalence and IR among them, and so do the project's
-  scan shift, four-state and floorplan checks. Its hold margin at FF is
-  only 0.03 ps, on a scan input path.
-- The ECO revision fails hold at FF by 1.5 ps on that same path, which the
-  ECO stage's rerouted nets beside it moved and its repair of the ECO's own
-  paths does not reach (listed). It passes the other checks, the frozen
-  base layout, the proved equivalence to the patched RTL and slew among
-  them, with 160 cells added and 0 moved.
-- On both revisions the plan's own clock-tree budgets (insertion at most
-  400 ps and skew at most 60 ps over all registers), which the requirements
-  do not set, are missed: 464.2 ps max insertion (397.7 ps mean) and 108.1 ps skew at SS, 89.1 ps at FF, on the base revision.
+- The base revision gives SIGNOFF PASS, and the project's scan shift,
+  four-state and floorplan checks pass.
+- The ECO revision gives SIGNOFF PASS as well, the frozen base layout and
+  the proved equivalence to the patched RTL among its checks, with 160 cells
+  added and 0 moved in one router run. Its own checks pass.
+- The project's target check misses the plan's clock-tree insertion budget
+  on both revisions: 414.1 ps max against 400 ps at SS (382.1 ps mean). Skew
+  over all registers is within the plan's 60 ps (59.0 ps at SS, 45.1 ps at
+  FF). The requirements set no insertion figure.
+- The block's testbench passes on the RTL and the netlists, but the
+  testbench of the scheduler alone (`make sched-sweep`) fails on design
+  review cases X1 to X3: with every sender in one or two banks, a class whose picks keep
+  meeting another class's bank reservation can go almost without grants
+  (X1), and a reservation can stand for thousands of cycles after one
+  full-bank read (X2). A candidate fix passes every part of that testbench
+  but exceeds the fixed outline's starting utilisation by 17 um2 (run record
+  `review_8`).
 
-`signoff run --release` was not run, since neither revision passes.
-
-Since release 1.2, a bank reservation ends, and a waiting claim is dropped,
-at a read that leaves its row inactive. Before, a reservation left on such
-a row closed its bank for good, which the bench's new part of four banks of
-eight rows at two credits showed on the ECO revision (run record
-`review_6`). The macros' 10% derate now covers their hold checks as well as
-setup. A reservation taken in turn by all waiting rows (2ba7f88) fixed V5
-but missed the fixed outline's starting utilisation and starved senders at
-weights up to 255 (design review W1), and is not in the release.
+**The design is therefore not signed off**: the target check and the
+scheduler testbench are listed in `signoff/pending`. `signoff run --release`
+was not run.
 
 | Target | Specification | Base revision | ECO revision |
 |---|---|---|---|
-| Core clock, setup | 1,205 ps at SS, 36 ps uncertainty, 5% OCV | +5.6 ps, both modes | +4.6 ps |
-| Hold | at SS and FF, 8 ps uncertainty | +2.5 ps SS, +4.5 ps TT, +0.03 ps FF, both modes | +4.1, +4.4, **-1.5 ps** (one endpoint) |
-| Slew, capacitance | Liberty limits (320 ps) | 0 pins over, worst 290.3 ps at SS | 0 pins over, worst 290.0 ps at SS |
-| Port-register skew | 5% of the period (60.25 ps) | 54.0 ps at SS in both modes | 54.3 ps |
+| Core clock, setup | 1,205 ps at SS, 36 ps uncertainty, 5% OCV | +15.4 ps, both modes | +8.0 ps, both modes |
+| Hold | at SS and FF, 8 ps uncertainty | +22.7 ps SS, +19.7 ps TT, +11.0 ps FF, both modes | +23.6, +20.2, +10.8 ps |
+| Slew, capacitance | Liberty limits (320 ps) | 0 pins over, worst 275.5 ps at SS | 0 pins over, worst 275.5 ps at SS |
+| Port-register skew | 5% of the period (60.25 ps) | 25.7 ps at SS | 31.3 ps |
 | Sustained throughput | 1,000 grants per 1,000 cycles | 1,000 (`FIGURE grants_per_kcycle`) | 1,000 |
 | Lone sender re-grant | at most 7 cycles | 6 cycles | 6 cycles |
-| Every sender granted within 8 x N + 1,024 grants of its class | interface note | **fails on V5** (sender 1077 over 1,049 class-1 grants, and random shape 15); every other part passes | **the same** |
-| Cells | about 45,000 | 56,555 synthesised, 61,418 placed and routed | 56,340 synthesised, 61,538 |
+| Every sender granted within 8 x N + 1,024 grants of its class | interface note | every bench run passes on the RTL and both netlists | the same |
+| Every class granted within W + 1,024 grants of the block | interface note | **fails in the scheduler testbench** (X1), e.g. 17 of 3,000 random shapes | the same RTL |
+| Cells | about 45,000 | 56,096 synthesised, 60,479 placed and routed | 57,618 synthesised, 60,599 |
 | `NUM_CLASSES` | 4 to 12, planned 8 | 4 (run synth_classes) | 4 |
 | Outline | at most 39,893 um2 (locked) | 244.62 x 163.08 um | same |
-| Starting utilisation | 52% of the outline less the keep-out | 52.5% (52.49%) | same |
-| SLVT share | at most 25% of cells | 10.2% | 10.3% |
-| Clock insertion and skew (plan budgets) | 400 ps and 60 ps at SS | **397.7 ps mean, 464.2 ps max, 108.1 ps skew** over all registers; **89.1 ps** at FF | **399.6, 466.5 and 109.1 ps**; **89.4 ps** at FF |
-| Routing | M1 to M7, no marker | 0 markers, 474,952 um | 0 markers, 477,299 um |
-| Static IR drop | at most 3% per rail | 2.80% VDD, 2.38% VSS (fed at the M9 pins); 0.84% at the bank port arbiters (signoff_6) | 2.80% VDD, 2.38% VSS |
-| Power | | 80.31 mW at TT on the sustained workload | 80.35 mW |
+| Starting utilisation | 52% of the outline less the keep-out | 52.3% | same |
+| SLVT share | at most 25% of cells | 12.8% | 12.8% |
+| Clock insertion and skew (plan budgets) | 400 ps and 60 ps | **382.1 ps mean, 414.1 ps max**; skew 59.0 ps at SS, 45.1 ps at FF | **382.5 ps mean, 414.3 ps max**; 58.8 ps and 45.1 ps |
+| Routing | M1 to M7, no marker | 0 markers, 457,210 um | 0 markers, 459,625 um |
+| Static IR drop | at most 3% per rail | 2.81% VDD, 2.38% VSS (fed at the M9 pins) | 2.81% VDD, 2.38% VSS |
+| Power | | 79.84 mW at TT on the sustained workload | 79.89 mW |
 | DRC, LVS, equivalence, crossings, RTL match, clocks, routing, grid | pass | pass (DRC on the windows that the command samples) | pass, and the frozen base layout |
-| Gate simulation | every run on both netlists | **fails on the hotspot run (V5)**, the other 11 runs pass | **the same** |
+| Gate simulation | every run on both netlists | pass, 24 of 24 | pass, 24 of 24 |
+| RTL coverage | 90% of lines and branches | 98.65% and 98.23% | 99.46% and 98.54% |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | 26 of 30, 19 of 20 |
 | Scan shift, four-state, floorplan | pass | pass | pass, chains balanced without the 16 new flops |
-| ECO cells added and moved | at most 400 | | 160 added, 0 moved, 40 removed, 239 nets routed again in one router run, 130 nets with changed wires |
-| RTL coverage | 90% of lines and branches | **not measured (V5)**; 98.6% and 98.2% in release_5 | **not measured** |
-| Mutants | 85% of 30, 70% of 20 in control | **not measured (V5)**; 27 of 30 with the first version of the core-reset part (`eco_mutants_3`) | **not measured**; 26 of 30 there |
+| ECO cells added and moved | at most 400 | | 160 added, 0 moved, 40 removed, 243 nets routed again in one router run, 118 nets with changed wires |
 
-Every figure in the table is of release_7, the release run of commit
-2c73189, unless the row names another run. Release 1.2 (commit 5a3535f,
-run record `release_6`) had +10.1 ps setup and +10.8 ps hold at FF on both
-revisions, and the same V5 failure.
-
+Every figure in the table is of release_8 unless the row names another run.
 Figures that rest on the macros' timing are estimates, because the SRAM
 Liberty is typical only and carries a 10% derate.
 
@@ -151,7 +139,8 @@ test`. `make eco-route` runs `flow/eco.tcl` on the base revision's final
 database: it replaces the eight bank port arbiters by the cells of the
 patched netlist, places the new cells beside their banks, hangs the new
 flops on existing clock leaves and stitches them into the nearest scan
-chain, routes the changed nets, repairs only the ECO's own paths, fills, and
+chain, routes the changed nets, repairs the ECO's own paths and every
+endpoint whose hold its route left under the repair margin, fills, and
 reports the cells added, removed, resized and moved and the nets routed
 again (`build/csch_eco/6_eco.rpt`). `make eco-wires` compares every net's
 routed wires with the base revision's final database and lists, by layer,
@@ -169,94 +158,49 @@ a report, a review finding or a failing test, and the ECO revision changes
 the bank port arbiter through a patch of its own, leaving this RTL as it
 is. The run record `rtl_freeze` gives the synthesised cell area, the macro
 area and the outline that 52% starting utilisation gives, and that outline
-is now one of the locked limits.
-
-The scheduler's reservation and group-pointer rules have changed twice since
-the freeze, for the three starving cases T1 to T3 in the third table of the
-design review: in commit 41abc1d, and in 165c423 after the ECO revision's
-bench found that the first version could hang (run record `review_3`). The
-directed parts in the `hotspot`, `incast` and `pacing` runs fail on the RTL
-of the freeze and pass on both versions. The row pointer rule changed in
-28b26da for the fourth review's case U1 (run record `review_4`): the
-two-row part of the `incast` run fails on 165c423 and passes on both
-revisions after it. It changed again in 6e954c1 and 5a3535f for the fifth
-review's cases V1 and V2 and for V3 and V4, which an independent reading of
-the first of these fixes found (run record `review_5`): a masked column holds
-the row pointer, a second pass over it takes a one-read bank reservation with
-the row read again, and a held column that meets another row's reservation
-leaves a claim for the next one. The directed parts in the `hotspot` run
-fail on 0663841 and pass on both revisions after it. Since 2c73189 a
-reservation ends, and a claim is dropped, at a read that leaves its row
-inactive (run record `review_6`).
+is now one of the locked limits. The scheduler's bank-choice rules have
+changed since for design review cases T1 to V5. The plan's section RTL
+freeze lists the commits, and the run records `review_3` to `review_8`
+give the cases and the runs before and after.
 
 ## Open items
 
 `signoff/pending` lists what is still open:
 
-- The ECO revision's hold at FF: -1.5 ps on `scan_in[3]` to a bank 3 scan
-  input in both modes, a path with +0.03 ps on the base layout (release_7).
-  A hold margin on the base layout's input paths, or an ECO stage repair of
-  every endpoint, needs one more base and ECO run.
-- The plan's clock-tree budgets of 400 ps insertion and 60 ps skew over all
-  registers at SS. In release_7 the tree gives 397.7 ps mean and 464.2 ps
-  max insertion with 108.1 ps of skew at SS, and 89.1 ps at FF (release_5:
-  382.0, 422.0, 78.7 and 51.5 ps); the ECO revision's tree is the same.
-  Skew passes at the port registers, where the requirements set it. Release 1.0's tree gave 497.2 ps and 89.9
-  ps (release_1); the best skew of the fourth attempt (`cts_3`) was 62.3 ps
-  at SS (release_4), with 437.9 ps max insertion.
-- The scheduler can still starve a row when its candidates sit in a bank
-  that rows of another class keep reserved and every read of it is emptied
-  by the reservation alone (design review case V5, run records `review_5`
-  and `review_6`). The `hotspot` run shows it on both revisions, in a
-  directed part (sender 1077 over 1,049 class-1 grants against a bound of
-  1,048) and in random shape 15 (the class-1 row 19). While it fails, the
-  bench check fails, and coverage, mutants and the hotspot run's gate
-  simulation cannot measure. All are listed for both revisions. The
-  scheduler testbench (`make sched-sweep`) fails 8 of 3,000 random shapes
-  and the directed V5 shape on 2c73189, against 15 random shapes, 9 of
-  1,500 full-bank shapes at one to four credits (hangs) and V5 on 5a3535f.
-  The reservation turn of 2ba7f88 and cb40a80 passes them all, but costs
-  2,500 to 4,100 cells, over the starting utilisation that the fixed
-  outline allows, and either starves senders at high weights (W1) or gives
-  the reserving class grants beyond its weight. The scheduler testbench is
-  also the only cover of W1, and the project's bench has no part with
-  weights above 1 against a hot bank.
-- The ECO revision's mutant check caught 25 of 30 in release 1.1. Port
-  traces of all five survivors (`eco_mutants_3`) found that survivor 24, a
-  core reset that leaves row 49's pointer where it was, had never been
-  exercised. The interface note now states the in-group order after a core
-  reset, and a part of the `core_reset` run checks it over all 64 rows. With
-  a first, one-row version of that part the check gave 26 of 30 on the ECO
-  revision and 27 of 30 on the base. It cannot run while V5 fails (above). Survivor 12, the ECO's starvation count wrapping from 3 to
-  0, changes only the order of grants, which the interface leaves free, and
-  survivors 18, 19 and 20 change no output in any cycle of the twelve runs.
+- Design review cases X1 to X3 of the scheduler (run record `review_8`). The
+  scheduler testbench fails 17 of 3,000 random shapes, 33 of 3,000 at
+  weights up to 255, 33 of 800 shapes of three classes in one bank, 9 of
+  400 of those at weights up to 255, the X2 shapes at 10% random full banks
+  (10 and 9 of 12 seeds) and the two one-cycle full shapes. Returning the
+  class unit at a class's first reservation drop after each reload, and
+  reading the reserved row again when its read chose another column, passes
+  all of them, but synthesised to a starting utilisation of 52.54% against
+  the 52.5% that the fixed outline allows, and was not laid out. The V5 and
+  W1 shapes and the full-bank credit shapes pass on the release RTL. The
+  block's bench has no part for X1 to X3 yet.
+- The plan's clock insertion budget of 400 ps: 414.1 ps max at SS on the
+  base revision (414.3 ps on the ECO revision, whose tree is the same). The tree scripts of release 1.4 (run record
+  `cts_4`) move each buffer that drives leaf buffers onto its loads and
+  upsize leaves over eight clock gates, which took skew within the plan's
+  60 ps for the first time (release_7: 464.2 ps max, 108.1 ps and 89.1 ps
+  of skew).
+- The mutant check's survivors 18, 19 and 20 change no output in any cycle
+  of the bench's runs, and the ECO revision's survivor 12 (its starvation
+  count wrapping from 3 to 0) changes only the order of grants, which the
+  interface leaves free (run records `eco_mutants_2` and `eco_mutants_3`).
+  Control survivors 98 and 99 are a node of the eligible-count encoder and
+  the claim's row-empty term.
 - The ECO stage's router stopped with DRT-1231 on pins of flops that the ECO
   does not touch in signoff_6, release_1 and release_5, and make ran the
-  stage again with those nets' wires taken off. In release_6 and release_7, as in
-  release_3, the stage routed in one run. In release_5 neither failing pin
-  was among the pins whose preferred access points the stage's own pin
-  access moved, so the cause is not found, and the retry stays.
-
-In release 1.0 the base revision's closure came from the route stage's
-repair on the extracted wires, in the router's own session: the global-route
-estimate put setup at +4.7 ps, the extracted wires at -27.4 ps on one bank 5
-path, and 4 resized cells and 11 hold buffers on 137 nets took it to +12.1
-ps. In release_5 the extracted wires met timing (+5.3 ps setup, +3.6 ps
-hold) and no repair ran. The global-route repair keeps a 35% slew margin, which left no slew violation
-on the extracted wires in release_1. In release_3 it left 30 on the
-scan-enable nets, which it had not repaired at all while case analysis held
-them; since b53e8f0 it repairs with the test inputs free.
+  stage again with those nets' wires taken off. The cause is not found, and
+  the retry stays.
 
 `make test` runs the sign-off command's function checks on both revisions,
 the ECO's bank port check and its negative, and the flow through placement.
-A clean clone of 2c73189 passed it in 10 min beside the placement and clock
-tree of release_7, one of 68e9bcb in 9 min 10 s beside release_6, and one of ff163ba in 8 min 48 s beside the first
-minutes of release_5 (9d1c52d took 7 min 34 s alone, and 801638f 18 min 34 s beside
-release_2's detailed router). The scan shift simulation (about 5 minutes)
-runs in `make signoff`, not in CI. `make signoff` takes about three hours
-for both revisions on this machine (release_7: 2 h 37 min; release_6: 2 h 46 min; release_5: 2 h 50 min, of which 1 h 41
-min for the base revision and its sign-off; release_1 took 3.5 hours, most
-of it in the detailed router).
+A clean clone of 4a326b3 passed it in 12 min with an empty HOME, beside the
+global route of release_8. The scan shift simulation (about 5 minutes) runs
+in `make signoff`, not in CI. `make signoff` takes about three hours for
+both revisions on this machine (release_8: 2 h 42 min from the clock tree on, after 12 min to placement; release_7: 2 h 37 min from a clean checkout).
 
 The run names in the table are records under `runs/`, and `runs/index.rst`
 lists them with their commits.
