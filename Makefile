@@ -144,6 +144,9 @@ sched-sweep:
 	tests/sched/run.sh $(BUILD_DIR)/sched/heavy 1 3000 +heavy=1 || status=1; \
 	tests/sched/run.sh $(BUILD_DIR)/sched/one_bank 1 800 +mode=1 +classes=3 +full=0 || status=1; \
 	tests/sched/run.sh $(BUILD_DIR)/sched/heavy_bank 1 400 +heavy=1 +mode=2 +classes=3 +full=0 || status=1; \
+	tests/sched/run.sh $(BUILD_DIR)/sched/four_classes 1 1000 +classes=4 || status=1; \
+	CLASSES=12 tests/sched/run.sh $(BUILD_DIR)/sched/twelve_classes 1 1000 +classes=12 || status=1; \
+	CLASSES=12 tests/sched/run.sh $(BUILD_DIR)/sched/twelve_heavy 1 500 +classes=12 +heavy=1 || status=1; \
 	for shape in x2_full_a x2_full_b; do tests/sched/run.sh $(BUILD_DIR)/sched/$$shape 1 12 +mode=8 +shape=tests/cases/sched/$$shape.txt +full=10 || status=1; done; \
 	tests/sched/run.sh $(BUILD_DIR)/sched/x2_pulse 1 1 +mode=8 +shape=tests/cases/sched/x2_pulse.txt +pulses=1 +pulse_after=3000 || status=1; \
 	tests/sched/run.sh $(BUILD_DIR)/sched/x3_pulse 1 1 +mode=8 +shape=tests/cases/sched/x3_pulse.txt +pulses=1 || status=1; \

@@ -221,7 +221,10 @@ module csch_sched
   // reservation on its own, and moving on could pass the row at each of its
   // reads. A row that takes a one-read reservation, or reads it while the bank
   // is still busy, is read again as well, and so is a row whose claim becomes
-  // the reservation, so that the bank is closed only briefly.
+  // the reservation, so that the bank is closed only briefly. So is the
+  // reserved row when its read chose another column while the reserved sender
+  // is still eligible (a full bank), or the reservation would stand until its
+  // class came round to the row again.
   logic               g1_valid;
   logic [5:0]         g1_row;
   logic [CLASS_W-1:0] g1_class;
@@ -230,6 +233,8 @@ module csch_sched
   logic               held_reserve;
   logic               once_again;
   logic               foreign_drop;
+  logic               reserve_credited;
+  logic               reserve_passed;
   logic               claim_valid;
   logic               claim_take;
   logic               claim_start;
@@ -241,7 +246,7 @@ module csch_sched
     always_ff @(posedge clk) begin
       if (rst) begin
         group_pointer[c] <= '0;
-      end else if ((bank_dropped | held_reserve | once_again | foreign_drop) & (g1_class == CLASS_W'(c))) begin
+      end else if ((bank_dropped | held_reserve | once_again | foreign_drop | reserve_passed) & (g1_class == CLASS_W'(c))) begin
         group_pointer[c] <= g1_row;
       end else if (claim_start & (claim_class == CLASS_W'(c))) begin
         group_pointer[c] <= claim_row;
@@ -466,7 +471,7 @@ module csch_sched
       recent_column <= '0;
     end else begin
       drop_valid_q  <= g1_valid & ~chosen_found;
-      drop_keep_q   <= reserve_drop;
+      drop_keep_q   <= reserve_drop & ~(foreign_drop & reserve_credited);
       drop_class_q  <= g1_class;
       recent_valid  <= {recent_valid[2:0], chosen};
       recent_row    <= {recent_row[2:0], g1_row};
@@ -525,7 +530,11 @@ module csch_sched
   // becomes inactive, because no pick reads an inactive row. A one-read
   // reservation ends at the read that spends it in any case.
   // A pick that the reserved bank alone empties keeps its class unit, so the
-  // class counters still reload while the reservation waits for its row.
+  // class counters still reload while the reservation waits for its row. A
+  // pick of another class gives the unit back while the reserved row's class
+  // still holds units, because that class reads the row before the next
+  // reload. A class whose picks kept meeting the reservation would otherwise
+  // go without grants.
   // The reservation is also dropped once the class of the reserved row has
   // been without a token for eight cycles, longer than a pick takes to return
   // its token, because that class can no longer read the row.
@@ -537,11 +546,13 @@ module csch_sched
     assign reserve_only[column] = bank_reserved[column % B] & ~bank_busy[column % B];
   end
 
-  assign reserve_drop  = g1_valid & ~reserve_here & ~chosen_found & (|(eligible & reserve_only));
-  assign bank_dropped  = g1_valid & ~chosen_found & blocked_found & ~reserve_drop;
-  assign reserve_take  = (g1_valid & ~chosen_found & blocked_found & ~reserve_valid) | held_reserve;
-  assign reserve_ready = |(group_onehot[reserve_row] & class_ready);
-  assign foreign_drop  = reserve_drop & ~group_onehot[reserve_row][g1_class];
+  assign reserve_drop     = g1_valid & ~reserve_here & ~chosen_found & (|(eligible & reserve_only));
+  assign bank_dropped     = g1_valid & ~chosen_found & blocked_found & ~reserve_drop;
+  assign reserve_take     = (g1_valid & ~chosen_found & blocked_found & ~reserve_valid) | held_reserve;
+  assign reserve_ready    = |(group_onehot[reserve_row] & class_ready);
+  assign reserve_credited = |(group_onehot[reserve_row] & (deficit_positive | return_drop | return_done));
+  assign foreign_drop     = reserve_drop & ~group_onehot[reserve_row][g1_class];
+  assign reserve_passed   = g1_valid & reserve_here & ~reserve_once & chosen_found & (chosen_column != reserve_column) & row_bits[reserve_column];
 
   always_ff @(posedge clk) begin
     if (rst) begin

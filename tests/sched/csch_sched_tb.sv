@@ -1,7 +1,8 @@
 // Scheduler alone against a simple bank model, with random and directed row shapes.
-module csch_sched_tb;
+module csch_sched_tb #(
+  parameter int C = 4
+);
   import csch_pkg::*;
-  localparam int C = 4;
 
   logic clk = 0;
   logic rst = 1;

@@ -1,5 +1,6 @@
 #!/bin/bash
-# Builds the scheduler testbench in $1 and runs seeds $2 to $3 with the plusargs that follow.
+# Builds the scheduler testbench in $1 for CLASSES classes (4 unless set) and runs seeds $2 to $3
+# with the plusargs that follow.
 set -euo pipefail
 out=$1
 first=$2
@@ -9,7 +10,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 rtl=${RTL:-$here/../../rtl}
 mkdir -p "$out"
 
-verilator --binary -j 4 --top-module csch_sched_tb -Wno-fatal -Wno-lint -Wno-style --Mdir "$out/obj" \
+verilator --binary -j 4 --top-module csch_sched_tb -GC=${CLASSES:-4} -Wno-fatal -Wno-lint -Wno-style --Mdir "$out/obj" \
   "$rtl/csch_pkg.sv" "$here/icg_model.sv" "$here/../../tb/macros/fakeregfile_64x64.v" \
   "$rtl/csch_priority_encoder.sv" "$rtl/csch_round_robin.sv" "$rtl/csch_clock_gate.sv" \
   "$rtl/csch_regfile_64x64.sv" "$rtl/csch_bitmap_queue.sv" "$rtl/csch_sched.sv" \
