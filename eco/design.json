@@ -73,7 +73,8 @@
       "+test=csr_reset",
       "+test=pacing",
       "+test=backpressure",
-      "+test=overcommit"
+      "+test=overcommit",
+      "+test=classes"
     ]
   },
   "spec": "doc/plan.rst",

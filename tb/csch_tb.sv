@@ -127,6 +127,10 @@ module csch_tb;
   int           request_gap_percent;
   bit           flood_enable;
   int           flood_senders[$];
+  bit           background_enable;
+  int           background_percent;
+  int           background_senders[$];
+  int unsigned  background_state;    // own generator, so other random draws leave the pattern alone
   longint       messages_taken[4];
 
   // remote senders
@@ -174,6 +178,23 @@ module csch_tb;
   int unsigned  change_cap;
   longint       changes;
   longint       bank_grants[MAX_CLASSES][8];
+
+  // class and sender bounds
+  int           bound_senders[$];
+  int           bound_classes[$];
+  longint       class_limit;
+  longint       sender_limit[MAX_CLASSES];
+  longint       class_mark[MAX_CLASSES];
+  longint       class_seen[MAX_CLASSES];
+  longint       sender_mark[NUM_SENDERS];
+  longint       sender_seen[NUM_SENDERS];
+  bit           class_failed;
+  bit           sender_failed;
+  longint       class_worst;
+  int           class_worst_class;
+  longint       sender_worst;
+  int           sender_worst_sender;
+  longint       sender_worst_limit;
 
   // grant gaps
   bit           gap_enable;
@@ -240,6 +261,15 @@ module csch_tb;
     ring_count = 0;
     return_mode = RETURN_NONE;
     flood_enable = 0;
+    background_enable = 0;
+  endfunction
+
+  // xorshift32
+  function int unsigned background_next();
+    background_state ^= background_state << 13;
+    background_state ^= background_state >> 17;
+    background_state ^= background_state << 5;
+    return background_state;
   endfunction
 
   // CLOCKS
@@ -361,6 +391,7 @@ module csch_tb;
     bit     granted;
     bit     taken;
     int     slot;
+    int     background_sender;
     string  text;
 
     cycle++;
@@ -433,6 +464,11 @@ module csch_tb;
     end
     if (flood_enable && send_queue.size() == 0 && flood_senders.size() != 0)
       send(MSG_REQUEST, flood_senders[$urandom_range(flood_senders.size() - 1)], 1);
+    if (background_enable && send_queue.size() == 0 && background_senders.size() != 0 &&
+        background_next() % 100 < background_percent) begin
+      background_sender = background_senders[background_next() % background_senders.size()];
+      send(background_next() % 5 == 0 ? MSG_RESET : MSG_RETURN, background_sender, 0);
+    end
 
     // NEXT REQUEST
     if (taken || req_valid !== 1'b1) begin
@@ -2432,6 +2468,369 @@ module csch_tb;
     note($sformatf("%0d row shapes: longest gap %0d cycles, in shape %0d", trials, worst_all, worst_trial));
   endtask
 
+  // CLASS AND SENDER BOUNDS
+  // A class waits in grants of the block, counted at the port, and a sender in
+  // grants of its class, each from its last grant.
+
+  // Sum of the class weights, a weight of 0 counting as 1
+  task automatic read_weight_sum(output longint sum);
+    logic [31:0] value;
+    sum = 0;
+    for (int c = 0; c < num_classes; c++) begin
+      csr_read(class_address(c, 0), value);
+      sum += (value[7:0] == 0) ? 1 : value[7:0];
+    end
+  endtask
+
+  function void start_bounds();
+    class_failed = 0;
+    sender_failed = 0;
+    class_worst = 0;
+    class_worst_class = -1;
+    sender_worst = 0;
+    sender_worst_sender = -1;
+    sender_worst_limit = 0;
+  endfunction
+
+  // Waits start at the call, with every listed sender already eligible
+  function automatic void arm_bounds(int senders[$], longint weight_sum);
+    int eligible[MAX_CLASSES];
+    for (int c = 0; c < MAX_CLASSES; c++)
+      eligible[c] = 0;
+    bound_senders = senders;
+    bound_classes.delete();
+    foreach (senders[i]) begin
+      int c;
+      c = model.group_class[senders[i] >> 6];
+      if (eligible[c] == 0)
+        bound_classes.push_back(c);
+      eligible[c]++;
+      sender_mark[senders[i]] = class_count[c];
+      sender_seen[senders[i]] = sender_grants[senders[i]];
+    end
+    class_limit = weight_sum + 1024;
+    foreach (bound_classes[i]) begin
+      int c;
+      c = bound_classes[i];
+      sender_limit[c] = 8 * eligible[c] + 1024;
+      class_mark[c] = port_grants;
+      class_seen[c] = class_count[c];
+    end
+  endfunction
+
+  function void judge_class(string label, int c, longint count, bit open);
+    if (count > class_worst) begin
+      class_worst = count;
+      class_worst_class = c;
+    end
+    if (count > class_limit && !class_failed) begin
+      fail($sformatf("%s: class %0d %s %0d grants of the block, bound %0d", label, c,
+                     open ? string'("still waiting after") : string'("granted after"), count, class_limit));
+      class_failed = 1;
+    end
+  endfunction
+
+  function automatic void judge_sender(string label, int s, longint count, bit open);
+    int c;
+    c = model.group_class[s >> 6];
+    if (count > sender_worst) begin
+      sender_worst = count;
+      sender_worst_sender = s;
+      sender_worst_limit = sender_limit[c];
+    end
+    if (count > sender_limit[c] && !sender_failed) begin
+      fail($sformatf("%s: sender %0d %s %0d grants of class %0d, bound %0d", label, s,
+                     open ? string'("still waiting after") : string'("granted after"), count, c,
+                     sender_limit[c]));
+      sender_failed = 1;
+    end
+  endfunction
+
+  // Called once per cycle, since a count moves by at most one grant in a cycle
+  function automatic void update_bounds(string label, bit closing);
+    foreach (bound_classes[i]) begin
+      int c;
+      c = bound_classes[i];
+      if (class_count[c] != class_seen[c]) begin
+        judge_class(label, c, port_grants - 1 - class_mark[c], 0);
+        class_seen[c] = class_count[c];
+        class_mark[c] = port_grants;
+      end
+      else if (closing) begin
+        judge_class(label, c, port_grants - class_mark[c], 1);
+      end
+    end
+    foreach (bound_senders[i]) begin
+      int s;
+      int c;
+      s = bound_senders[i];
+      c = model.group_class[s >> 6];
+      if (sender_grants[s] != sender_seen[s]) begin
+        judge_sender(label, s, class_count[c] - 1 - sender_mark[s], 0);
+        sender_seen[s] = sender_grants[s];
+        sender_mark[s] = class_count[c];
+      end
+      else if (closing) begin
+        judge_sender(label, s, class_count[c] - sender_mark[s], 1);
+      end
+    end
+  endfunction
+
+  task automatic watch_bounds(int cycles, string label);
+    longint first;
+    longint start[MAX_CLASSES];
+    string  text;
+    first = port_grants;
+    foreach (bound_classes[i])
+      start[bound_classes[i]] = class_count[bound_classes[i]];
+    repeat (cycles) begin
+      @(core_tick);
+      update_bounds(label, 0);
+    end
+    update_bounds(label, 1);
+    text = "";
+    foreach (bound_classes[i])
+      text = {text, $sformatf(", class %0d %0d", bound_classes[i],
+                              class_count[bound_classes[i]] - start[bound_classes[i]])};
+    note($sformatf("%s: %0d grants in %0d cycles%s", label, port_grants - first, cycles, text));
+    if (port_grants - first <= class_limit)
+      fail($sformatf("%s: %0d grants in %0d cycles, too few to test the class bound of %0d",
+                     label, port_grants - first, cycles, class_limit));
+  endtask
+
+  function void note_bounds(string label, longint start);
+    note($sformatf("%s: longest class wait %0d grants of the block (class %0d, bound %0d), longest sender wait %0d grants of its class (sender %0d, bound %0d), %0d cycles",
+                   label, class_worst, class_worst_class, class_limit, sender_worst,
+                   sender_worst_sender, sender_worst_limit, cycle - start));
+  endfunction
+
+  // Credit returns of 0 and sender resets for idle senders in the banks of the shape
+  // They change no eligibility and only keep the request paths of those banks busy.
+  function automatic void start_background(int senders[$], int percent, int unsigned seed);
+    bit in_shape[NUM_SENDERS];
+    bit in_bank[8];
+    for (int s = 0; s < NUM_SENDERS; s++)
+      in_shape[s] = 0;
+    for (int b = 0; b < 8; b++)
+      in_bank[b] = 0;
+    foreach (senders[i]) begin
+      in_shape[senders[i]] = 1;
+      in_bank[senders[i] % 8] = 1;
+    end
+    background_senders.delete();
+    for (int s = 0; s < NUM_SENDERS; s++)
+      if (in_bank[s % 8] && !in_shape[s])
+        background_senders.push_back(s);
+    if (seed == 0)
+      fail("background traffic seed 0");
+
+    // The first draws are dropped, since they stay small for a small seed
+    background_state = seed;
+    repeat (32)
+      void'(background_next());
+    background_percent = percent;
+    background_enable = 1;
+  endfunction
+
+  function automatic void add_columns(ref int senders[$], input int row, input int columns[$]);
+    foreach (columns[i])
+      senders.push_back(64 * row + columns[i]);
+  endfunction
+
+  // Seeds of the background traffic, three per part
+  function automatic void traffic_seeds(ref int unsigned seeds[3]);
+    int unsigned first;
+    if ($value$plusargs("traffic_seed=%d", first))
+      for (int i = 0; i < 3; i++)
+        seeds[i] = first + i;
+  endfunction
+
+  // No cap, credit limit or pacing within reach, and the grant port always ready.
+  // The sweep stays off, because the parts check the same sender bound themselves.
+  task automatic start_classes(int weight);
+    sweep_enable = 0;
+    ready_mode = READY_HIGH;
+    depth_mode = 0;
+    depth_value = '0;
+    request_gap_percent = 0;
+    csr_write(ADDR_BDP, 32'h7F_FFFF);
+    set_default_cap(16'hFFFF);
+    for (int c = 0; c < num_classes; c++)
+      csr_write(class_address(c, 0), (c == 0) ? weight : 1);
+  endtask
+
+  task automatic restore_classes(int rows[$]);
+    foreach (rows[i])
+      set_group_class(rows[i], 0);
+    for (int c = 0; c < num_classes; c++)
+      csr_write(class_address(c, 0), 1);
+    set_default_cap(64);
+    csr_write(ADDR_BDP, 2048);
+  endtask
+
+  // Grants stopped, the shape reset, and the block idle and compared with the model
+  task automatic clear_shape(int senders[$], string label);
+    background_enable = 0;
+    csr_write(ADDR_CTRL, 0);
+    foreach (senders[i])
+      send(MSG_RESET, senders[i], 0);
+    wait_sent();
+    csr_write(ADDR_CTRL, 1);
+    wait_quiet(100);
+    check_totals(label);
+    check_served(label);
+  endtask
+
+  // Classes behind another class's reservations
+  // With every sender in bank 5, the row reservations of one class can empty
+  // the picks of the others.
+  task automatic test_reserved_class();
+    int     class_one[$] = '{15, 26, 29};
+    int     class_two[$] = '{19, 36, 55, 58};
+    int     senders[$];
+    longint weights;
+    longint start;
+    string  label;
+    start = cycle;
+    cycle_limit = cycle + 40000;
+    start_classes(1);
+    foreach (class_one[i])
+      set_group_class(class_one[i], 1);
+    foreach (class_two[i])
+      set_group_class(class_two[i], 2);
+
+    add_columns(senders, 29, '{13, 45});
+    add_columns(senders, 58, '{13, 21, 29, 37, 53});
+    add_columns(senders, 15, '{5, 21, 29, 37, 61});
+    add_columns(senders, 55, '{5, 13, 21, 29, 37});
+    add_columns(senders, 34, '{5, 21, 29, 53});
+    add_columns(senders, 36, '{5, 21, 29});
+    add_columns(senders, 19, '{21, 29, 37, 53});
+    add_columns(senders, 26, '{13, 37, 45, 61});
+    senders.sort();
+    read_weight_sum(weights);
+    start_bounds();
+
+    // requests taken before the grants start
+    label = "bank 5 classes, requests before grants";
+    csr_write(ADDR_CTRL, 0);
+    foreach (senders[i])
+      send(MSG_REQUEST, senders[i], 1000000);
+    wait_sent();
+    wait_core(100);
+    arm_bounds(senders, weights);
+    csr_write(ADDR_CTRL, 1);
+    watch_bounds(12000, label);
+    clear_shape(senders, label);
+
+    // requests one per cycle under grants
+    // The waits start 300 cycles after the last request is taken, the time that
+    // the sweep also allows, because a request can wait behind grant reads at its bank.
+    label = "bank 5 classes, requests under grants";
+    foreach (senders[i])
+      send(MSG_REQUEST, senders[i], 1000000);
+    wait_sent();
+    wait_core(300);
+    arm_bounds(senders, weights);
+    watch_bounds(12000, label);
+    clear_shape(senders, label);
+
+    note_bounds("bank 5 classes", start);
+    restore_classes({class_one, class_two});
+  endtask
+
+  // Reservation left standing after a full-bank read
+  // The shape runs under three traffic patterns, because the fault depends on
+  // where the background fills a bank's request path.
+  task automatic test_full_bank_reservation();
+    int          class_rows[$] = '{1, 3, 4, 5, 6, 7, 8, 9};
+    int unsigned seeds[3] = '{211, 212, 213};
+    int          senders[$];
+    longint      weights;
+    longint      start;
+    start = cycle;
+    cycle_limit = cycle + 60000;
+    traffic_seeds(seeds);
+    start_classes(255);
+    foreach (class_rows[i])
+      set_group_class(class_rows[i], 1);
+
+    senders.push_back(0);
+    add_columns(senders, 2, '{0, 1, 2, 3, 4, 5, 6, 7, 10, 11, 12, 13, 14, 15});
+    add_columns(senders, 1, '{0, 1});
+    add_columns(senders, 3, '{2, 3});
+    add_columns(senders, 4, '{4, 5});
+    add_columns(senders, 5, '{6, 7});
+    add_columns(senders, 6, '{10, 11});
+    add_columns(senders, 7, '{12, 13});
+    add_columns(senders, 8, '{14, 15});
+    add_columns(senders, 9, '{18, 19});
+    senders.sort();
+    read_weight_sum(weights);
+    start_bounds();
+
+    foreach (seeds[pattern]) begin
+      string label;
+      label = $sformatf("full-bank reservation, traffic seed %0d", seeds[pattern]);
+      start_background(senders, 39, seeds[pattern]);
+      foreach (senders[i])
+        send(MSG_REQUEST, senders[i], 1000000);
+      wait_sent();
+      wait_core(300);
+      arm_bounds(senders, weights);
+      watch_bounds(12000, label);
+      clear_shape(senders, label);
+    end
+
+    note_bounds("full-bank reservation", start);
+    restore_classes(class_rows);
+  endtask
+
+  // Rows alternating under a standing reservation
+  task automatic test_alternating_rows();
+    int          class_rows[$];
+    int unsigned seeds[3] = '{1, 2, 3};
+    int          senders[$];
+    longint      weights;
+    longint      start;
+    start = cycle;
+    cycle_limit = cycle + 60000;
+    traffic_seeds(seeds);
+    start_classes(255);
+    for (int row = 6; row < 46; row++) begin
+      class_rows.push_back(row);
+      set_group_class(row, 1);
+    end
+
+    senders.push_back(0);
+    senders.push_back(65);
+    for (int row = 2; row < 6; row++)
+      add_columns(senders, row, '{2, 3, 4, 5, 6, 7, 10, 11, 12, 13, 14, 15});
+    foreach (class_rows[i])
+      add_columns(senders, class_rows[i], '{0, 1});
+    senders.sort();
+    read_weight_sum(weights);
+    start_bounds();
+
+    foreach (seeds[pattern]) begin
+      string label;
+      label = $sformatf("rows alternating, traffic seed %0d", seeds[pattern]);
+      csr_write(ADDR_CTRL, 0);
+      foreach (senders[i])
+        send(MSG_REQUEST, senders[i], 1000000);
+      wait_sent();
+      wait_core(100);
+      start_background(senders, 11, seeds[pattern]);
+      arm_bounds(senders, weights);
+      csr_write(ADDR_CTRL, 1);
+      watch_bounds(10000, label);
+      clear_shape(senders, label);
+    end
+
+    note_bounds("rows alternating", start);
+    restore_classes(class_rows);
+  endtask
+
   // A class with one token and no refill against a full class, in bank 0
   task automatic test_reserve_tokens();
     int order[3][2] = '{'{0, 67}, '{67, 0}, '{0, 67}};
@@ -2795,6 +3194,26 @@ module csch_tb;
     fork_data = '0;
     access_acked = 0;
     ack_time = 0;
+    background_enable = 0;
+    background_percent = 0;
+    background_state = 1;
+    class_limit = 0;
+    class_failed = 0;
+    sender_failed = 0;
+    class_worst = 0;
+    class_worst_class = -1;
+    sender_worst = 0;
+    sender_worst_sender = -1;
+    sender_worst_limit = 0;
+    for (int c = 0; c < MAX_CLASSES; c++) begin
+      sender_limit[c] = 0;
+      class_mark[c] = 0;
+      class_seen[c] = 0;
+    end
+    for (int s = 0; s < NUM_SENDERS; s++) begin
+      sender_mark[s] = 0;
+      sender_seen[s] = 0;
+    end
     num_classes = 8;
     model = new(MAX_CLASSES);
 
@@ -2839,6 +3258,13 @@ module csch_tb;
       end
       "returns":      test_returns();
       "csr_reset":    test_csr_reset();
+      "classes": begin
+        test_reserved_class();
+        next_part();
+        test_full_bank_reservation();
+        next_part();
+        test_alternating_rows();
+      end
       "pacing": begin
         test_pacing();
         next_part();
