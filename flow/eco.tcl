@@ -888,10 +888,9 @@ extract_routed
 lassign [scope_slack [dict keys $eco_nets]] setup_slack hold_slack
 puts [format "ECO nets on extracted wires: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
 
-# A reroute beside a base path can take its hold below zero with no ECO net on it. In release_7,
-# scan_in[3] to g_bank[3].u_bank.buffer_data[140]_reg/SI went from +0.03 ps to -1.45 ps at FF in
-# sign-off. This session read -0.01 ps on the same wires, since sign-off picked another reference
-# register, so endpoints are taken below the repair's own margin rather than below zero.
+# Every endpoint under the repair's own margin is repaired, not only those below zero, because a
+# reroute beside a base path can take its hold down with no ECO net on it, and sign-off can time
+# an input path from another reference register than this session does.
 set design_hold_before [design_hold]
 puts [format "design hold on extracted wires: %.1f ps slow, %.1f ps fast, test inputs free %.1f ps slow, %.1f ps fast" {*}$design_hold_before]
 set repaired_endpoints [hold_endpoints $hold_margin]

@@ -53,14 +53,11 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 unset_dont_use $hold_cells
 
 # INPUT PORT HOLD MARGIN
-# An input path starts at the reference register that the SDC picks, and its data is a port buffer
-# and one wire, which the estimate makes longer than the router does. From this estimate to the
-# extracted wires of release_7, input paths lost up to 23 ps at FF (scan_in[4]), against the 16 ps
-# that hold_margin_before_route allows for, and scan_in[3] to g_bank[3].u_bank.buffer_data[140]_reg/SI
-# went from +21.0 ps to +0.2 ps. Input ports therefore keep input_hold_margin more during this
-# repair, as a negative minimum input delay against the same reference. It is set back to the
-# SDC's 0 after the repair. scan_en and scan_mode are left out, since every sign-off mode holds them
-# constant and they reach every scan flop.
+# Input ports keep input_hold_margin more during this repair, as a negative minimum input delay
+# against the reference register that the SDC picks, and it is set back to the SDC's 0 after it.
+# An input path is a port buffer and one wire, which the estimate makes longer than the router
+# does, so these paths lose more hold on extracted wires than hold_margin_before_route allows for.
+# scan_en and scan_mode are left out, since every sign-off mode holds them constant.
 set input_hold_margin 10
 set input_ports [dict create]
 foreach port [all_inputs -no_clocks] {
