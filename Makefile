@@ -20,7 +20,7 @@ SCAN_SCRIPTS := $(wildcard flow/scan/*.tcl)
 KLAYOUT_VERSION := $(shell klayout -v 2>/dev/null)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn place cts grt route final views ci-flow ci-function early four-state four-state-negative targets scan-shift signoff test clean-flow sched-sweep FORCE
+.PHONY: synth floorplan pdn place cts grt route final views ci-flow ci-function early four-state four-state-negative targets scan-shift signoff test clean-flow sched-sweep classes-sweep FORCE
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -152,6 +152,9 @@ sched-sweep:
 	tests/sched/run.sh $(BUILD_DIR)/sched/x3_pulse 1 1 +mode=8 +shape=tests/cases/sched/x3_pulse.txt +pulses=1 || status=1; \
 	for mode in 4 5 6 7; do tests/sched/run.sh $(BUILD_DIR)/sched/mode$$mode 1 1 +mode=$$mode || status=1; done; \
 	exit $$status
+
+classes-sweep:
+	tests/classes/run.sh $(BUILD_DIR)/classes 1 180
 
 four-state:
 	tclsh tests/four_state/run.tcl $(BUILD_DIR)/four_state

@@ -72,8 +72,7 @@
       "+test=csr_reset",
       "+test=pacing",
       "+test=backpressure",
-      "+test=overcommit",
-      "+test=classes"
+      "+test=overcommit"
     ]
   },
   "spec": "doc/plan.rst",

@@ -326,8 +326,8 @@
 +        next_part();
 +        test_eco_eligible();
        end
-       "remap":        test_remap();
-       "core_reset": begin
+       "remap": begin
+         test_reserved_class();
 @@ -2846,6 +3139,10 @@
        end
        "backpressure": test_backpressure();

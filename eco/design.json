@@ -73,8 +73,7 @@
       "+test=csr_reset",
       "+test=pacing",
       "+test=backpressure",
-      "+test=overcommit",
-      "+test=classes"
+      "+test=overcommit"
     ]
   },
   "spec": "doc/plan.rst",

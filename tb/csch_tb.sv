@@ -3250,7 +3250,15 @@ module csch_tb;
         next_part();
         test_default_cap();
       end
-      "remap":        test_remap();
+      "remap": begin
+        test_reserved_class();
+        next_part();
+        test_full_bank_reservation();
+        next_part();
+        test_alternating_rows();
+        next_part();
+        test_remap();
+      end
       "core_reset": begin
         test_core_reset();
         next_part();
@@ -3258,13 +3266,6 @@ module csch_tb;
       end
       "returns":      test_returns();
       "csr_reset":    test_csr_reset();
-      "classes": begin
-        test_reserved_class();
-        next_part();
-        test_full_bank_reservation();
-        next_part();
-        test_alternating_rows();
-      end
       "pacing": begin
         test_pacing();
         next_part();
