@@ -25,7 +25,9 @@ rows that ask for it (2ba7f88) passed V5, and one more reader gave W1 against
 it, so the rule of 5a3535f was kept (record review_6). V5 was then fixed in
 the group-pointer rule (record review_7), and one more reader, with a
 harness of the same kind, gave X1 to X3 against that RTL. X1 and X2 also
-fail on 2c73189 and are open.
+fail on 2c73189. Both were fixed in 62acd3e (record review_9), which also
+passes X3's harness shape, while X3 at the ports still fails under some
+traffic patterns and stays open.
 
 .. list-table::
    :header-rows: 1
@@ -379,14 +381,16 @@ bound of 8 x eligible senders + 1,024, held in cycles.
        own class, so it does not see a class that makes none, and the weight
        ratio of the interface note leaves out windows with such drops.
      - serious
-     - Open. Returning the unit at a class's first reservation drop after
-       each reload splits seeds 385 and 713 evenly, but with the X2 change
-       it synthesises to a starting utilisation of 52.54%, over the fixed
-       outline's 52.5% (record review_8).
+     - A pick that another class's reservation alone empties gives its
+       unit back while the class of the reserved row still holds units,
+       counting units on their way back (62acd3e). Returning the unit only
+       at a class's first such drop after each reload (record review_8)
+       still failed 11 of 1,000 shapes of four classes (record review_9).
      - Scheduler harness: a class must be granted within W + 1,024 grants
-       of the block (W the sum of the weights), in the random shapes and in
-       800 shapes of three classes in one bank. Fails on the release RTL
-       (listed), passes with the candidate.
+       of the block (W the sum of the weights) in every part, with 1,000
+       shapes of four classes and 1,500 at ``NUM_CLASSES`` = 12, which
+       fail 28 of 1,000 and 12 of 200 on 8f597bd. Bench test ``remap``,
+       part X1 at the ports.
    * - X2
      - A read of the reserved row meets its reserved bank full for one
        cycle and chooses another column. The reservation stands and the
@@ -397,13 +401,13 @@ bound of 8 x eligible senders + 1,024, held in cycles.
        full at random in 10% of cycles, 8 to 11 of 12 seeds of two such
        shapes exceed the bound (worst 4,092 against 1,144).
      - serious
-     - Open. Reading the reserved row again when its read chose another
-       column passes these shapes, but one reservation still lasted 12,801
-       cycles with the full cycle timed at every read, and it is part of
-       the candidate that misses the outline (record review_8).
+     - The reserved row is read again at its class's next pick when its
+       read chose another column while the reserved sender stays eligible
+       (62acd3e).
      - Scheduler harness: the two shapes at 10% random full banks, 12
-       seeds each, and one full cycle at a read of the reserved row. Fail
-       on the release RTL (listed), pass with the candidate.
+       seeds each, and one full cycle at a read of the reserved row, which
+       fail on 8f597bd and pass on 62acd3e. Bench test ``remap``, part
+       X2 at the ports.
    * - X3
      - Made worse by the V5 repair: a class picked in back-to-back cycles
        whose row is held by another class's reservation alternates between
@@ -413,6 +417,20 @@ bound of 8 x eligible senders + 1,024, held in cycles.
        random seed 5 of three classes from 0.996 to 0.872 grants per
        cycle, heavy-weight seed 146 from 0.988 to 0.912.
      - moderate
-     - Open. The candidate of X1 and X2 brings seed 5 back to 0.909.
-     - Scheduler harness: the shape with one full cycle. Fails on the
-       release RTL (listed), passes with the candidate.
+     - Open. The harness shape passes with the X1 and X2 fixes (62acd3e),
+       and so does the bench's part at the ports under its three traffic
+       patterns. Under 180 other patterns (``make classes-sweep``) the
+       part fails in 12: sender 0 waits about 4,950 class-0 grants against
+       1,424 and the rate falls to about 0.5 grants per cycle, never in
+       the first pattern after the test starts. A trace of traffic seed
+       38 shows a one-read reservation of class-1 row 7, started from a
+       claim, that stands for about 9,900 cycles, while class 1's group
+       pointer is already past row 7 and walks its 40 rows at one pick a
+       round. Every read of class-0 row 0 meets it and is read again, so
+       half the picks give no grant. Not fixed.
+       The rate of harness seed 5 stays at 0.875 grants per cycle, since
+       each pick that finds two banks busy and the third reserved gives
+       no grant, and no rule of the interface note covers it.
+     - Scheduler harness: the shape with one full cycle, which fails on
+       8f597bd and passes on 62acd3e. Bench test ``remap``, part X3 at
+       the ports, and ``make classes-sweep`` (listed).

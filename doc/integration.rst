@@ -192,7 +192,9 @@ its release run release_5, the sign-off command's mean clock arrival figures
 were 356, 260 and 205 ps for ``clk_core`` and 140, 98 and 74 ps for
 ``clk_csr`` at SS, TT and FF. Release 1.4 (release_8) adds the changes of
 run record cts_4 to that tree and gives 356, 263 and 210 ps for ``clk_core``
-and 138, 96 and 73 ps for ``clk_csr``.
+and 138, 96 and 73 ps for ``clk_csr``. Release_9, the same tree scripts on
+the netlist of 62acd3e, gives 357, 263 and 210 ps for ``clk_core`` and 155,
+110 and 84 ps for ``clk_csr``.
 
 The ECO revision keeps the base revision's clock tree. Its 16 new flops hang
 on existing leaf nets of ``clk_core``.
@@ -245,8 +247,8 @@ and ``grant_ready`` goes only into the skid buffer there.
 Timing, congestion and IR
 -------------------------
 
-The figures below are release 1.4's, from its release run (release_8) on
-extracted wires with 5% OCV. Hold includes the macros' 10% early derate.
+The figures below are from release_9, the release run of commit 866d6eb,
+on extracted wires with 5% OCV. Hold includes the macros' 10% early derate.
 Paths through the macros are estimates, since the macros' Liberty is typical
 only.
 
@@ -258,33 +260,33 @@ only.
      - Hold (ps)
      - Worst setup path
    * - func, SS
-     - +15.4
-     - +22.7
-     - ``g_bank[6]`` queue head to ``rel_amount``
+     - +30.3
+     - +32.3
+     - ``g_bank[5]`` write-buffer select to its buffer data
    * - func, TT
-     - +220.8
-     - +19.7
-     - ``grant_ready`` to the skid buffer
+     - +231.6
+     - +19.6
+     - ``grant_ready`` to the skid buffer's clock gate
    * - func, FF
-     - +278.6
-     - +11.0
-     - ``grant_ready`` to the skid buffer
+     - +297.0
+     - +10.5
+     - ``grant_ready`` to the skid buffer's clock gate
    * - shift, SS / TT / FF
-     - +5,999 / +6,263 / +6,408
-     - +22.7 / +19.7 / +11.0
-     - ``scan_mode`` to a group-class clock gate
+     - +6,006 / +6,248 / +6,381
+     - +32.3 / +19.6 / +10.5
+     - ``scan_mode`` to the register front end
 
-The worst hold path at FF is between two result registers of bank 2. The
-detailed router ended with no marker and 457,210 um of wire, after the route
-stage's repair on extracted wires (setup -16.5 ps before it) had sized one
-cell and added one buffer and three hold buffers. Static IR drop is 2.81% on
-``VDD`` and 2.38% on ``VSS``, worst at the bitmap register file in the north
-band.
+The worst hold path at FF runs from the indirect data register to a class
+rate register. The detailed router ended with no marker and 457,542 um of
+wire, and the route stage's repair had nothing to do (setup +30.3 ps and
+hold +10.5 ps on extracted wires). Static IR drop is 2.80% on ``VDD`` and
+2.37% on ``VSS``.
 
-The ECO revision (release_8) has setup +8.0 ps at SS on the same bank 6 path
-and hold +23.6 / +20.2 / +10.8 ps at SS, TT and FF. Its IR drop is the same.
-Its stage added 160 cells and moved none, routed 243 nets again in one router
-run, and closed with no marker.
+The ECO revision (release_9) has setup +22.3 ps at SS on a bank 0 path from
+the conflict queue head to the write buffer, and hold +32.3 / +19.6 / +10.5
+ps at SS, TT and FF. Its IR drop is the same. Its stage added 160 cells and
+moved none, routed 243 nets again in one router run, and closed with no
+marker.
 
 The figures of release 1.0 (signoff_6 and eco_1) follow for comparison.
 The worst hold path at FF is the bitmap register file's write data. Global

@@ -257,16 +257,16 @@ token bucket holds a credit. Among ready classes with D > 0, the first at or
 after the round-robin pointer is served and its D falls by one. When no ready
 class has D > 0, every D is reloaded from ``CLASS_WEIGHT`` first. The pointer
 moves past the served class. A weight of 0 is taken as 1. A pick that does not
-become a grant gives its unit back to D, except a pick that the bank
-reservation of another group alone empties (plan, section Bank choice),
-which keeps it.
+become a grant gives its unit back to D. A pick that the bank reservation of
+another group alone empties (plan, section Bank choice) keeps its unit when
+that group is of its own class or when the class of that group has no unit
+left, and gives it back otherwise.
 
-Over a window in which two classes stay ready and no pick is emptied by the
-reservation alone, their grant counts stand in the ratio of their weights,
+Over a window in which two classes stay ready and none of their picks keeps
+its unit without a grant, their grant counts stand in the ratio of their weights,
 within one weight on each side. A class that keeps an eligible sender and
 tokens is granted before the block has made W + 1,024 further grants, where W
-is the sum of the weights of the classes. The block misses this rule when
-its picks keep meeting another class's bank reservation (design review X1).
+is the sum of the weights of the classes.
 
 Pacing
 ~~~~~~

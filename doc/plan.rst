@@ -276,19 +276,32 @@ the reservation ends, and the waiting row is then among the first to read
 with the bank open. A row that moved on could meet a reservation at each of
 its reads: with two classes over two banks, row 30 of class 0 reserved a
 bank-5 column just before each read of row 16 of class 1, whose only sender
-was in bank 5, and that sender was not granted again (V5). The class of the
-reserved row is read from the group-class table, so a ``GROUP_CLASS`` write
-during the reservation applies at once.
+was in bank 5, and that sender was not granted again (V5). The reserved row
+is also read again when its read chooses another column while the reserved
+sender stays eligible, which happens when that sender's bank is full for a
+cycle. Otherwise the class moves on to its other rows and the reservation
+stands until the class comes round to the row, with the bank closed to every
+other row meanwhile (X2). The class of the reserved row is read from the
+group-class table, so a ``GROUP_CLASS`` write during the reservation applies
+at once.
 
 The reservation ends when the reserved sender is chosen or a G1 read of its
 row shows it not eligible or leaves the row inactive. No pick reads an
 inactive row, so a reservation left on it would close its bank for good. For
 the same reason a claim is dropped at a read that leaves its row inactive,
 also in the cycle in which it would become the reservation. A pick that the
-reserved bank alone empties gives no grant and returns its tokens, but keeps
-its class counter unit. The class counters then still run down and reload, so
-the class of the reserved row is served in turn even when another class has
-only senders in the reserved bank. The reservation also ends when the class of
+reserved bank alone empties gives no grant and returns its tokens. It keeps
+its class counter unit when the reserved row is of its own class, or when the
+class of the reserved row has no unit left, counting units that drops and
+unmade grants are returning. The class counters then still run down and
+reload, so the class of the reserved row is served in turn even when another
+class has only senders in the reserved bank. A pick of another class gives
+its unit back while the class of the reserved row still holds units, because
+that class reads the row before the next reload. A class whose picks fall in
+step with the reservations of other classes is then picked again until one
+of its reads finds the bank open. Keeping the unit at every such pick let a
+class with all its senders in one bank go almost without grants (X1). The
+reservation also ends when the class of
 the reserved row has held no token for eight cycles. A pick that is not made
 returns its token within six cycles, so by then that class has no pick left in
 the pipeline and cannot read the row until it gets a token again. Without that
@@ -613,7 +626,10 @@ Budgets
   The fifth tree ships, with 45.1 ps of skew at FF and 25.7 ps at the port
   registers by the sign-off command (release_8). It is the fourth tree with
   the two changes of cts_4. The mean insertion is within the 400 ps, but the
-  latest registers are not.
+  latest registers are not. On the netlist of 62acd3e (release_9) it gives
+  382.3 ps mean and 414.8 ps largest insertion with 59.6 ps of skew at SS
+  and 44.0 ps at FF. On that layout's ECO revision, whose 16 new flops hang
+  on existing leaves, skew at SS is 67.3 ps, over the budget.
 
   In release_3 the fourth tree's gates were cloned by size alone, and from
   release_4 on also by the spread of their registers. The latest measurement
@@ -654,8 +670,10 @@ commits 41abc1d and 165c423, for the starving cases T1 to T3 of the design
 review's third table, the row-pointer rule in 28b26da and 6e954c1 for U1, V1
 and V2, with the one-read reservation and the claim in 5a3535f for V3 and V4,
 the end of a reservation at a read that leaves its row inactive in 2c73189,
-and the group-pointer rule for V5 in 97079ab.
+the group-pointer rule for V5 in 97079ab, and the class-unit and reserved-row
+rules for X1 and X2 in 62acd3e.
 The first added about 650 cells after synthesis (56,254 against 55,607) and
 raised the starting utilisation from 52.2% to 52.4%. The RTL of release 1.1
 gave 55,220 cells after synthesis and a starting utilisation of 52.1%
-(release_5). The outline is now a locked limit and stays as it is.
+(release_5), and that of 62acd3e gives 55,372 cells and 52.1% (run record
+review_9). The outline is now a locked limit and stays as it is.

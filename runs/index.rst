@@ -631,3 +631,21 @@ not produce the figure.
      - 0
      - 0
      - 8,358
+   * - :doc:`review_9` (class-unit rule for X1 and reserved-row rule for X2; harness passes; X3 at the ports still fails in 12 of 180 traffic patterns)
+     - 62acd3e, 8f9e25a, e1c8088
+     - RTL harness and bench; synthesis and floorplan
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 6,705 after synthesis
+   * - :doc:`release_9` (866d6eb; both revisions fail only the bench run count, 13 against 12; target check misses insertion on both and skew on the ECO revision)
+     - 866d6eb
+     - sign-off
+     - +30.3 (ECO +22.3)
+     - 0
+     - +10.5 (ECO +10.5)
+     - 0
+     - 0
+     - 8,292

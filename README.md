@@ -9,66 +9,69 @@ per-class group summaries and weighted round robin, paces grants through token
 buckets into a 128x64 output queue, and limits the credit in flight from the
 receive-buffer depth. The flat block `csch` has eleven SRAM macros.
 
-![csch floorplan: macros, cells by unit, keep-out, pins and M5 to M7 wires](runs/release_8/floorplan.png)
+![csch floorplan: macros, cells by unit, keep-out, pins and M5 to M7 wires](runs/release_9/floorplan.png)
 
-The picture is the final layout of release 1.4 (run record `release_8`),
+The picture is the final layout of release 1.5 (run record `release_9`),
 drawn by `flow/floorplan_picture.tcl`, which `make signoff` also runs on the
 final database.
 
-Release 1.4 is the RTL and scripts of commit 0da7b7f, which later commits
-leave as they are. Its release run (`release_8`), one `make signoff` over the
-synthesis and placement of the same inputs, rebuilt both revisions from the
-clock tree on and gave every figure below.
+Release 1.5 is the RTL and scripts of commit 866d6eb. Its release run
+(`release_9`), one `make signoff` from a clean checkout of that commit,
+rebuilt both revisions and gave every figure below.
 
-- The base revision gives SIGNOFF PASS, and the project's scan shift,
-  four-state and floorplan checks pass.
-- The ECO revision gives SIGNOFF PASS as well, the frozen base layout and
-  the proved equivalence to the patched RTL among its checks, with 160 cells
-  added and 0 moved in one router run. Its own checks pass.
-- The project's target check misses the plan's clock-tree insertion budget
-  on both revisions: 414.1 ps max against 400 ps at SS (382.1 ps mean). Skew
-  over all registers is within the plan's 60 ps (59.0 ps at SS, 45.1 ps at
-  FF). The requirements set no insertion figure.
-- The block's testbench passes on the RTL and the netlists, but the
-  testbench of the scheduler alone (`make sched-sweep`) fails on design
-  review cases X1 to X3: with every sender in one or two banks, a class whose picks keep
-  meeting another class's bank reservation can go almost without grants
-  (X1), and a reservation can stand for thousands of cycles after one
-  full-bank read (X2). A candidate fix passes every part of that testbench
-  but exceeds the fixed outline's starting utilisation by 17 um2 (run record
-  `review_8`).
+- Every check of the sign-off command passes on both revisions except one:
+  the design check counts 13 bench runs against its limit of 12, because the
+  scheduler's new class parts ran as a test of their own. The ECO revision
+  keeps the frozen base layout and its proved equivalence to the patched RTL,
+  with 160 cells added and 0 moved in one router run. The project's scan
+  shift, four-state and floorplan checks pass on both. Commit e1c8088 moves
+  the class parts into the `remap` test and changes nothing that the layout
+  reads, and its own release run (`release_10`) had not ended when this was
+  written.
+- The project's target check misses the plan's clock-tree insertion budget:
+  414.8 ps max against 400 ps at SS on the base revision (382.3 ps mean),
+  with skew within the plan's 60 ps (59.6 ps at SS, 44.0 ps at FF). On the
+  ECO revision the largest insertion is 422.6 ps and skew at SS 67.3 ps,
+  over the 60 ps. The requirements set no insertion figure.
+- Design review cases X1 and X2 are fixed (62acd3e, run record `review_9`),
+  and the testbench of the scheduler alone (`make sched-sweep`) passes every
+  part, at 4 and at 12 classes. The bench's class parts pass in their own
+  traffic patterns, but under 180 other patterns (`make classes-sweep`) the
+  X3 part fails in 12, where a one-read reservation stands for about 9,900
+  cycles.
 
-**The design is therefore not signed off**: the target check and the
-scheduler testbench are listed in `signoff/pending`. `signoff run --release`
-was not run.
+**The design is therefore not signed off**: the release run's bench run
+count, the target check and the class sweep are open, the last two listed in
+`signoff/pending`. `signoff run --release` was not run.
 
 | Target | Specification | Base revision | ECO revision |
 |---|---|---|---|
-| Core clock, setup | 1,205 ps at SS, 36 ps uncertainty, 5% OCV | +15.4 ps, both modes | +8.0 ps, both modes |
-| Hold | at SS and FF, 8 ps uncertainty | +22.7 ps SS, +19.7 ps TT, +11.0 ps FF, both modes | +23.6, +20.2, +10.8 ps |
-| Slew, capacitance | Liberty limits (320 ps) | 0 pins over, worst 275.5 ps at SS | 0 pins over, worst 275.5 ps at SS |
-| Port-register skew | 5% of the period (60.25 ps) | 25.7 ps at SS | 31.3 ps |
+| Core clock, setup | 1,205 ps at SS, 36 ps uncertainty, 5% OCV | +30.3 ps, both modes | +22.3 ps, both modes |
+| Hold | at SS and FF, 8 ps uncertainty | +32.3 ps SS, +19.6 ps TT, +10.5 ps FF, both modes | +32.3, +19.6, +10.5 ps |
+| Slew, capacitance | Liberty limits (320 ps) | 0 pins over, worst 272.2 ps at SS | 0 pins over, worst 288.2 ps at SS |
+| Port-register skew | 5% of the period (60.25 ps) | 32.0 ps at SS | 38.8 ps |
 | Sustained throughput | 1,000 grants per 1,000 cycles | 1,000 (`FIGURE grants_per_kcycle`) | 1,000 |
 | Lone sender re-grant | at most 7 cycles | 6 cycles | 6 cycles |
-| Every sender granted within 8 x N + 1,024 grants of its class | interface note | every bench run passes on the RTL and both netlists | the same |
-| Every class granted within W + 1,024 grants of the block | interface note | **fails in the scheduler testbench** (X1), e.g. 17 of 3,000 random shapes | the same RTL |
-| Cells | about 45,000 | 56,096 synthesised, 60,479 placed and routed | 57,618 synthesised, 60,599 |
+| Every sender granted within 8 x N + 1,024 grants of its class | interface note | every bench run passes on the RTL and both netlists; **the X3 part fails in 12 of 180 other traffic patterns** (`make classes-sweep`, run `review_9`) | the same RTL |
+| Every class granted within W + 1,024 grants of the block | interface note | every bench run passes; the scheduler testbench passes every part at 4 and 12 classes (run `review_9`) | the same RTL |
+| Bench runs | at most 12 (sign-off design check) | **13 in release_9**, 12 from e1c8088 | the same |
+| Cells | about 45,000 | 55,372 synthesised, 59,809 placed and routed | 58,513 synthesised, 59,929 |
 | `NUM_CLASSES` | 4 to 12, planned 8 | 4 (run synth_classes) | 4 |
 | Outline | at most 39,893 um2 (locked) | 244.62 x 163.08 um | same |
-| Starting utilisation | 52% of the outline less the keep-out | 52.3% | same |
-| SLVT share | at most 25% of cells | 12.8% | 12.8% |
-| Clock insertion and skew (plan budgets) | 400 ps and 60 ps | **382.1 ps mean, 414.1 ps max**; skew 59.0 ps at SS, 45.1 ps at FF | **382.5 ps mean, 414.3 ps max**; 58.8 ps and 45.1 ps |
-| Routing | M1 to M7, no marker | 0 markers, 457,210 um | 0 markers, 459,625 um |
-| Static IR drop | at most 3% per rail | 2.81% VDD, 2.38% VSS (fed at the M9 pins) | 2.81% VDD, 2.38% VSS |
-| Power | | 79.84 mW at TT on the sustained workload | 79.89 mW |
+| Starting utilisation | 52% of the outline less the keep-out | 52.1% | same |
+| SLVT share | at most 25% of cells | 12.7% | 12.8% |
+| Clock insertion and skew (plan budgets) | 400 ps and 60 ps | **382.3 ps mean, 414.8 ps max**; skew 59.6 ps at SS, 44.0 ps at FF | **382.7 ps mean, 422.6 ps max; 67.3 ps at SS**, 47.9 ps at FF |
+| Routing | M1 to M7, no marker | 0 markers, 457,542 um | 0 markers, 460,111 um |
+| Static IR drop | at most 3% per rail | 2.80% VDD, 2.37% VSS (fed at the M9 pins) | 2.80% VDD, 2.37% VSS |
+| Power | | 79.82 mW at TT on the sustained workload | 79.87 mW |
 | DRC, LVS, equivalence, crossings, RTL match, clocks, routing, grid | pass | pass (DRC on the windows that the command samples) | pass, and the frozen base layout |
-| Gate simulation | every run on both netlists | pass, 24 of 24 | pass, 24 of 24 |
+| Gate simulation | every run on both netlists | pass, 26 of 26 | pass, 26 of 26 |
 | RTL coverage | 90% of lines and branches | 98.65% and 98.23% | 99.46% and 98.54% |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | 26 of 30, 19 of 20 |
 | Scan shift, four-state, floorplan | pass | pass | pass, chains balanced without the 16 new flops |
-| ECO cells added and moved | at most 400 | | 160 added, 0 moved, 40 removed, 243 nets routed again in one router run, 118 nets with changed wires |
+| ECO cells added and moved | at most 400 | | 160 added, 0 moved, 40 removed, 243 nets routed again in one router run, 131 nets with changed wires |
 
-Every figure in the table is of release_8 unless the row names another run.
+Every figure in the table is of release_9 unless the row names another run.
 Figures that rest on the macros' timing are estimates, because the SRAM
 Liberty is typical only and carries a 10% derate.
 
@@ -83,7 +86,7 @@ Liberty is typical only and carries a 10% derate.
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification (`plan.rst`), interface note, integration notes, design review |
 | `runs/` | run table and run records |
-| `scripts/`, `tests/` | own checks: floorplan and scan, targets, scan shift and four-state simulations, and a testbench of the scheduler alone |
+| `scripts/`, `tests/` | own checks: floorplan and scan, targets, scan shift and four-state simulations, a testbench of the scheduler alone, and a sweep of the bench's class parts |
 
 ## Building and testing
 
@@ -102,6 +105,7 @@ make eco-route eco-final eco-views # the ECO revision's layout on the base revis
 make eco-wires            # the ECO revision's routed wires against the base layout, by layer
 make eco-signoff          # the ECO revision's sign-off run and own checks
 make sched-sweep          # the scheduler alone on random and directed row shapes, outside CI
+make classes-sweep        # the bench's class parts under 180 more background traffic patterns, outside CI
 ```
 
 `make test` runs the sign-off command on the RTL and testbench (lock, design,
@@ -159,31 +163,34 @@ the bank port arbiter through a patch of its own, leaving this RTL as it
 is. The run record `rtl_freeze` gives the synthesised cell area, the macro
 area and the outline that 52% starting utilisation gives, and that outline
 is now one of the locked limits. The scheduler's bank-choice rules have
-changed since for design review cases T1 to V5. The plan's section RTL
-freeze lists the commits, and the run records `review_3` to `review_8`
+changed since for design review cases T1 to X2. The plan's section RTL
+freeze lists the commits, and the run records `review_3` to `review_9`
 give the cases and the runs before and after.
 
 ## Open items
 
 `signoff/pending` lists what is still open:
 
-- Design review cases X1 to X3 of the scheduler (run record `review_8`). The
-  scheduler testbench fails 17 of 3,000 random shapes, 33 of 3,000 at
-  weights up to 255, 33 of 800 shapes of three classes in one bank, 9 of
-  400 of those at weights up to 255, the X2 shapes at 10% random full banks
-  (10 and 9 of 12 seeds) and the two one-cycle full shapes. Returning the
-  class unit at a class's first reservation drop after each reload, and
-  reading the reserved row again when its read chose another column, passes
-  all of them, but synthesised to a starting utilisation of 52.54% against
-  the 52.5% that the fixed outline allows, and was not laid out. The V5 and
-  W1 shapes and the full-bank credit shapes pass on the release RTL. The
-  block's bench has no part for X1 to X3 yet.
-- The plan's clock insertion budget of 400 ps: 414.1 ps max at SS on the
-  base revision (414.3 ps on the ECO revision, whose tree is the same). The tree scripts of release 1.4 (run record
-  `cts_4`) move each buffer that drives leaf buffers onto its loads and
-  upsize leaves over eight clock gates, which took skew within the plan's
-  60 ps for the first time (release_7: 464.2 ps max, 108.1 ps and 89.1 ps
-  of skew).
+- X3 at the ports (run record `review_9`): under 12 of 180 background
+  traffic patterns of `make classes-sweep`, a one-read reservation of a
+  class-1 row, started from a claim while that class's group pointer was
+  already past the row, stands for about 9,900 cycles. Every read of class
+  0's row 0 meets it and is read again, so sender 0 waits about 4,950
+  class-0 grants against 1,424 and the block makes about 0.5 grants per
+  cycle. The X2 rule leaves out one-read reservations. Over 40 bench seeds
+  with the bench's own patterns, the X3 part failed once (seed 26). The rate
+  of the harness's sparse seed 5 stays at 0.875 grants per cycle (X3).
+- The plan's clock budgets: 414.8 ps max insertion at SS on the base
+  revision against 400 ps, and on the ECO revision 422.6 ps with 67.3 ps of
+  skew at SS against 60 ps (release_9). The ECO hangs its 16 new flops on
+  existing clock leaves, and which registers arrive last there was not
+  read. The tree scripts of release 1.4 (run record `cts_4`) move each
+  buffer that drives leaf buffers onto its loads and upsize leaves over
+  eight clock gates, which took the base revision's skew within 60 ps.
+- The bench run count: release_9 ran the class parts as a thirteenth bench
+  test, which the design check refuses. They are the first parts of the
+  `remap` test from e1c8088, whose release run (`release_10`) was started
+  and had not ended when this was written.
 - The mutant check's survivors 18, 19 and 20 change no output in any cycle
   of the bench's runs, and the ECO revision's survivor 12 (its starvation
   count wrapping from 3 to 0) changes only the order of grants, which the
@@ -197,10 +204,10 @@ give the cases and the runs before and after.
 
 `make test` runs the sign-off command's function checks on both revisions,
 the ECO's bank port check and its negative, and the flow through placement.
-A clean clone of 4a326b3 passed it in 12 min with an empty HOME, beside the
-global route of release_8. The scan shift simulation (about 5 minutes) runs
-in `make signoff`, not in CI. `make signoff` takes about three hours for
-both revisions on this machine (release_8: 2 h 42 min from the clock tree on, after 12 min to placement; release_7: 2 h 37 min from a clean checkout).
+The CI run of this commit is recorded in the commit that follows it. The scan shift simulation (about 5 minutes) runs
+in `make signoff`, not in CI. `make signoff` takes two to three hours for
+both revisions on this machine (release_9: 2 h 11 min from a clean
+checkout, with another layout sharing the machine for its first 20 minutes).
 
 The run names in the table are records under `runs/`, and `runs/index.rst`
 lists them with their commits.
