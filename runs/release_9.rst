@@ -132,8 +132,16 @@ largest insertion is 0.7 ps over release_8's 414.1 ps and skew stays within
 the plan's 60 ps at both corners. On the ECO revision the largest insertion
 rises to 422.6 ps and skew at SS to 67.3 ps, over the plan's 60 ps, where
 release_8's ECO revision gave 414.3 and 58.8 ps. The ECO hangs its 16 new
-flops on existing clock leaves, and which registers arrive last on this
-layout was not read. Both misses are in ``signoff/pending``.
+flops on existing clock leaves. A copy of the target check that lists the
+latest registers, run on the ECO's final database, shows bank 5's two new
+starvation-count flops latest (422.6 ps), then the ungated registers of the
+same leaf, such as ``g_bank[5].u_bank.read_valid_reg``, ``res_valid_reg``
+and ``g4_valid_reg`` and ``g_bank[4].u_bank.read_valid_reg`` (421.0 to
+421.3 ps), and the next registers at 411.9 ps. The earliest are group-class
+table registers at 355.3 ps. The two new flops slow a leaf that already
+carried the latest registers by about 7 ps. Choosing the leaf by its arrival
+as well as its distance is the next change to the ECO script. Both misses
+are in ``signoff/pending``.
 
-Not run or not checked: ``signoff run --release``; the arrival of the ECO's
-new flops; a CI run beside this run.
+Not run or not checked: ``signoff run --release``; a CI run beside this
+run.

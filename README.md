@@ -183,8 +183,9 @@ give the cases and the runs before and after.
 - The plan's clock budgets: 414.8 ps max insertion at SS on the base
   revision against 400 ps, and on the ECO revision 422.6 ps with 67.3 ps of
   skew at SS against 60 ps (release_9). The ECO hangs its 16 new flops on
-  existing clock leaves, and which registers arrive last there was not
-  read. The tree scripts of release 1.4 (run record `cts_4`) move each
+  existing clock leaves by distance, and bank 5's two new flops joined the
+  leaf that already carried the latest registers, which they slowed by about
+  7 ps. The tree scripts of release 1.4 (run record `cts_4`) move each
   buffer that drives leaf buffers onto its loads and upsize leaves over
   eight clock gates, which took the base revision's skew within 60 ps.
 - The bench run count: release_9 ran the class parts as a thirteenth bench
@@ -204,7 +205,8 @@ give the cases and the runs before and after.
 
 `make test` runs the sign-off command's function checks on both revisions,
 the ECO's bank port check and its negative, and the flow through placement.
-The CI run of this commit is recorded in the commit that follows it. The scan shift simulation (about 5 minutes) runs
+A clean clone of d9712db passed `.ci/run` with an empty HOME in 9 min, beside
+the global route of release_10. The scan shift simulation (about 5 minutes) runs
 in `make signoff`, not in CI. `make signoff` takes two to three hours for
 both revisions on this machine (release_9: 2 h 11 min from a clean
 checkout, with another layout sharing the machine for its first 20 minutes).
