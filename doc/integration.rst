@@ -247,8 +247,8 @@ and ``grant_ready`` goes only into the skid buffer there.
 Timing, congestion and IR
 -------------------------
 
-The figures below are from release_9, the release run of commit 866d6eb,
-on extracted wires with 5% OCV. Hold includes the macros' 10% early derate.
+The figures below are from release_10, the release run of commit e1c8088,
+whose layout is the same as release_9's, on extracted wires with 5% OCV. Hold includes the macros' 10% early derate.
 Paths through the macros are estimates, since the macros' Liberty is typical
 only.
 
@@ -282,7 +282,7 @@ wire, and the route stage's repair had nothing to do (setup +30.3 ps and
 hold +10.5 ps on extracted wires). Static IR drop is 2.80% on ``VDD`` and
 2.37% on ``VSS``.
 
-The ECO revision (release_9) has setup +22.3 ps at SS on a bank 0 path from
+The ECO revision (release_10) has setup +22.3 ps at SS on a bank 0 path from
 the conflict queue head to the write buffer, and hold +32.3 / +19.6 / +10.5
 ps at SS, TT and FF. Its IR drop is the same. Its stage added 160 cells and
 moved none, routed 243 nets again in one router run, and closed with no

@@ -649,3 +649,12 @@ not produce the figure.
      - 0
      - 0
      - 8,292
+   * - :doc:`release_10` (release 1.5; the layout of release_9; base SIGNOFF PASS, ECO SIGNOFF PASS; target check misses insertion on both and skew on the ECO revision)
+     - e1c8088
+     - sign-off
+     - +30.3 (ECO +22.3)
+     - 0
+     - +10.5 (ECO +10.5)
+     - 0
+     - 0
+     - 8,292

@@ -9,25 +9,22 @@ per-class group summaries and weighted round robin, paces grants through token
 buckets into a 128x64 output queue, and limits the credit in flight from the
 receive-buffer depth. The flat block `csch` has eleven SRAM macros.
 
-![csch floorplan: macros, cells by unit, keep-out, pins and M5 to M7 wires](runs/release_9/floorplan.png)
+![csch floorplan: macros, cells by unit, keep-out, pins and M5 to M7 wires](runs/release_10/floorplan.png)
 
-The picture is the final layout of release 1.5 (run record `release_9`),
+The picture is the final layout of release 1.5 (run record `release_10`),
 drawn by `flow/floorplan_picture.tcl`, which `make signoff` also runs on the
 final database.
 
-Release 1.5 is the RTL and scripts of commit 866d6eb. Its release run
-(`release_9`), one `make signoff` from a clean checkout of that commit,
+Release 1.5 is the RTL and scripts of commit e1c8088. Its release run
+(`release_10`), one `make signoff` from a clean checkout of that commit,
 rebuilt both revisions and gave every figure below.
 
-- Every check of the sign-off command passes on both revisions except one:
-  the design check counts 13 bench runs against its limit of 12, because the
-  scheduler's new class parts ran as a test of their own. The ECO revision
-  keeps the frozen base layout and its proved equivalence to the patched RTL,
-  with 160 cells added and 0 moved in one router run. The project's scan
-  shift, four-state and floorplan checks pass on both. Commit e1c8088 moves
-  the class parts into the `remap` test and changes nothing that the layout
-  reads, and its own release run (`release_10`) had not ended when this was
-  written.
+- The base revision gives SIGNOFF PASS, and the project's scan shift,
+  four-state and floorplan checks pass.
+- The ECO revision gives SIGNOFF PASS as well, the frozen base layout and the
+  proved equivalence to the patched RTL among its checks, with 160 cells
+  added and 0 moved in one router run. Its scan shift, four-state and
+  floorplan checks pass.
 - The project's target check misses the plan's clock-tree insertion budget:
   414.8 ps max against 400 ps at SS on the base revision (382.3 ps mean),
   with skew within the plan's 60 ps (59.6 ps at SS, 44.0 ps at FF). On the
@@ -40,9 +37,8 @@ rebuilt both revisions and gave every figure below.
   X3 part fails in 12, where a one-read reservation stands for about 9,900
   cycles.
 
-**The design is therefore not signed off**: the release run's bench run
-count, the target check and the class sweep are open, the last two listed in
-`signoff/pending`. `signoff run --release` was not run.
+**The design is therefore not signed off**: the target check and the class
+sweep are listed in `signoff/pending`. `signoff run --release` was not run.
 
 | Target | Specification | Base revision | ECO revision |
 |---|---|---|---|
@@ -54,7 +50,7 @@ count, the target check and the class sweep are open, the last two listed in
 | Lone sender re-grant | at most 7 cycles | 6 cycles | 6 cycles |
 | Every sender granted within 8 x N + 1,024 grants of its class | interface note | every bench run passes on the RTL and both netlists; **the X3 part fails in 12 of 180 other traffic patterns** (`make classes-sweep`, run `review_9`) | the same RTL |
 | Every class granted within W + 1,024 grants of the block | interface note | every bench run passes; the scheduler testbench passes every part at 4 and 12 classes (run `review_9`) | the same RTL |
-| Bench runs | at most 12 (sign-off design check) | **13 in release_9**, 12 from e1c8088 | the same |
+| Bench runs | at most 12 (sign-off design check) | 12 (13 in release_9) | 12 |
 | Cells | about 45,000 | 55,372 synthesised, 59,809 placed and routed | 58,513 synthesised, 59,929 |
 | `NUM_CLASSES` | 4 to 12, planned 8 | 4 (run synth_classes) | 4 |
 | Outline | at most 39,893 um2 (locked) | 244.62 x 163.08 um | same |
@@ -65,13 +61,14 @@ count, the target check and the class sweep are open, the last two listed in
 | Static IR drop | at most 3% per rail | 2.80% VDD, 2.37% VSS (fed at the M9 pins) | 2.80% VDD, 2.37% VSS |
 | Power | | 79.82 mW at TT on the sustained workload | 79.87 mW |
 | DRC, LVS, equivalence, crossings, RTL match, clocks, routing, grid | pass | pass (DRC on the windows that the command samples) | pass, and the frozen base layout |
-| Gate simulation | every run on both netlists | pass, 26 of 26 | pass, 26 of 26 |
+| Gate simulation | every run on both netlists | pass, 24 of 24 | pass, 24 of 24 |
 | RTL coverage | 90% of lines and branches | 98.65% and 98.23% | 99.46% and 98.54% |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | 26 of 30, 19 of 20 |
 | Scan shift, four-state, floorplan | pass | pass | pass, chains balanced without the 16 new flops |
 | ECO cells added and moved | at most 400 | | 160 added, 0 moved, 40 removed, 243 nets routed again in one router run, 131 nets with changed wires |
 
-Every figure in the table is of release_9 unless the row names another run.
+Every figure in the table is of release_10 unless the row names another run. The
+layout of release_10 is the same as that of release_9, whose figures it repeats.
 Figures that rest on the macros' timing are estimates, because the SRAM
 Liberty is typical only and carries a 10% derate.
 
@@ -182,16 +179,12 @@ give the cases and the runs before and after.
   of the harness's sparse seed 5 stays at 0.875 grants per cycle (X3).
 - The plan's clock budgets: 414.8 ps max insertion at SS on the base
   revision against 400 ps, and on the ECO revision 422.6 ps with 67.3 ps of
-  skew at SS against 60 ps (release_9). The ECO hangs its 16 new flops on
+  skew at SS against 60 ps (release_10). The ECO hangs its 16 new flops on
   existing clock leaves by distance, and bank 5's two new flops joined the
   leaf that already carried the latest registers, which they slowed by about
   7 ps. The tree scripts of release 1.4 (run record `cts_4`) move each
   buffer that drives leaf buffers onto its loads and upsize leaves over
   eight clock gates, which took the base revision's skew within 60 ps.
-- The bench run count: release_9 ran the class parts as a thirteenth bench
-  test, which the design check refuses. They are the first parts of the
-  `remap` test from e1c8088, whose release run (`release_10`) was started
-  and had not ended when this was written.
 - The mutant check's survivors 18, 19 and 20 change no output in any cycle
   of the bench's runs, and the ECO revision's survivor 12 (its starvation
   count wrapping from 3 to 0) changes only the order of grants, which the
@@ -209,7 +202,8 @@ A clean clone of d9712db passed `.ci/run` with an empty HOME in 9 min, beside
 the global route of release_10. The scan shift simulation (about 5 minutes) runs
 in `make signoff`, not in CI. `make signoff` takes two to three hours for
 both revisions on this machine (release_9: 2 h 11 min from a clean
-checkout, with another layout sharing the machine for its first 20 minutes).
+checkout, with another layout sharing the machine for its first 20
+minutes; release_10 took 2 h 33 min beside the end of release_9).
 
 The run names in the table are records under `runs/`, and `runs/index.rst`
 lists them with their commits.
