@@ -198,8 +198,8 @@ give the cases and the runs before and after.
 
 `make test` runs the sign-off command's function checks on both revisions,
 the ECO's bank port check and its negative, and the flow through placement.
-A clean clone of d9712db passed `.ci/run` with an empty HOME in 9 min, beside
-the global route of release_10. The scan shift simulation (about 5 minutes) runs
+A clean clone of 9acc65d, whose code is that of release 1.5, passed `.ci/run`
+with an empty HOME in 11 min. The scan shift simulation (about 5 minutes) runs
 in `make signoff`, not in CI. `make signoff` takes two to three hours for
 both revisions on this machine (release_9: 2 h 11 min from a clean
 checkout, with another layout sharing the machine for its first 20
